@@ -42,9 +42,10 @@ hierarchy -check -top $design
 setattr -set keep 1 t:ICG*
 
 # COARSE AND FINE
-synth -flatten -top $design -run :fine \
+# SYNTH_ARGS adds options to both halves of synth.
+synth -flatten -top $design -run :fine {*}[setting SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -run fine: -noabc \
+synth -top $design -run fine: -noabc {*}[setting SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 

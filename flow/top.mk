@@ -32,7 +32,17 @@ TOP_SYNTH_VT ?= LVT SLVT
 TOP_VT ?= LVT SLVT RVT
 TOP_ABC ?= $(TILE_ABC)
 TOP_ADDER_MAP ?= $(TILE_ADDER_MAP)
-TOP_PERIOD ?= 904
+# The inverse's sums of three terms became $macc cells, whose final adder
+# was a ripple chain (16 OA211 carries in the worst path), and with the
+# clock period as ABC's target (-D 904) the synthesized netlist missed setup
+# by 106 ps with ideal clocks, 53 ps after the clock tree. ABC maps against
+# its own delay estimate, which has no wires: a target of 700 ps gave +17 ps
+# with ideal clocks (600 gave the same netlist, 800 missed by 23 ps), but
+# -41 ps after the clock tree. Synth's -arith_tree turns those sums into
+# carry-save trees with one final adder, and gave +69 ps with ideal clocks
+# for 47,869 cells (-noalumacc gave -33 ps).
+TOP_ABC_TARGET ?= 700
+TOP_SYNTH_ARGS ?= -arith_tree
 TOP_DENSITY ?= 0.65
 
 # Power of one tile for the drop estimate, in mW: the routed tile's sign-off
@@ -68,7 +78,7 @@ top-clean:
 $(TOP_STAMPS)/1_synth.stamp: FORCE
 	$(call run_stage,1_synth,$(TOP),$(TOP_RTL) flow/synth.tcl flow/top_synth.tcl $(TOP_ABC) $(TOP_ADDER_MAP),$(TOP)/1_synth.v,\
 	  env $(TOP_ENV) VT_LIST="$(TOP_SYNTH_VT)" THREADS=$(THREADS) RTL_FILES="--blackboxed-module xpc_tile $(TOP_RTL)" \
-	  ABC_SCRIPT=$(TOP_ABC) ADDER_MAP=$(TOP_ADDER_MAP) CLOCK_PERIOD=$(TOP_PERIOD) OUT_NETLIST=$(TOP)/1_synth.v $(YOSYS) -c flow/top_synth.tcl)
+	  ABC_SCRIPT=$(TOP_ABC) ADDER_MAP=$(TOP_ADDER_MAP) SYNTH_ARGS="$(TOP_SYNTH_ARGS)" CLOCK_PERIOD=$(TOP_ABC_TARGET) OUT_NETLIST=$(TOP)/1_synth.v $(YOSYS) -c flow/top_synth.tcl)
 
 # SCAN REPLACEMENT
 $(TOP_STAMPS)/2_1_scan.stamp: $(TOP_STAMPS)/1_synth.stamp $(TOP_TILE_DEPS) FORCE
@@ -141,9 +151,10 @@ TOP_SRAM_CLOCK_LEAD ?= 110
 TOP_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.15 M5 0.1 M6 0.15 M7 0.1
 TOP_TILE_GDS := $(TILE)/6_final.gds
 
-.PHONY: top-stitch top-cts top-grt top-route top-finish top-gds top-abstract
+.PHONY: top-stitch top-cts top-balance top-grt top-route top-finish top-gds top-abstract
 top-stitch: $(TOP_STAMPS)/3_3_stitch.stamp
 top-cts: $(TOP_STAMPS)/4_1_cts.stamp
+top-balance: $(TOP_STAMPS)/4_2_balance.stamp
 top-grt: $(TOP_STAMPS)/5_1_grt.stamp
 top-route: $(TOP_STAMPS)/5_2_route.stamp
 top-finish: $(TOP_STAMPS)/6_final.stamp
@@ -162,17 +173,24 @@ $(TOP_STAMPS)/3_3_stitch.stamp: $(TOP_STAMPS)/3_2_place.stamp FORCE
 
 # CLOCK TREE AND REPAIR
 $(TOP_STAMPS)/4_1_cts.stamp: $(TOP_STAMPS)/3_3_stitch.stamp FORCE
-	$(call run_stage,4_1_cts,$(TOP),$(TOP)/3_3_stitch.odb $(TOP_VIEWS) flow/cts.tcl $(FLOW_COMMON) $(TOP_SDC),\
+	$(call run_stage,4_1_cts,$(TOP),$(TOP)/3_3_stitch.odb $(TOP_VIEWS) flow/cts.tcl flow/top_trunk.tcl flow/top_taps.tcl $(FLOW_COMMON) $(TOP_SDC),\
 	  $(TOP)/4_1_cts.odb,\
 	  env $(TOP_CLOSE) CLOCK_TRUNK=1 SRAM_CLOCK_LEAD_PS=$(TOP_SRAM_CLOCK_LEAD) IN_DB=$(TOP)/3_3_stitch.odb \
 	  OUT_DB=$(TOP)/4_1_cts.odb $(OPENROAD) flow/cts.tcl)
 
+# TAP BALANCE ON GLOBAL-ROUTE PARASITICS
+$(TOP_STAMPS)/4_2_balance.stamp: $(TOP_STAMPS)/4_1_cts.stamp FORCE
+	$(call run_stage,4_2_balance,$(TOP),$(TOP)/4_1_cts.odb $(TOP_VIEWS) flow/top_clock_balance.tcl flow/top_taps.tcl $(FLOW_COMMON) $(TOP_SDC),\
+	  $(TOP)/4_2_balance.odb,\
+	  env $(TOP_BUILT) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" SRAM_CLOCK_LEAD_PS=$(TOP_SRAM_CLOCK_LEAD) \
+	  IN_DB=$(TOP)/4_1_cts.odb OUT_DB=$(TOP)/4_2_balance.odb $(OPENROAD) flow/top_clock_balance.tcl)
+
 # GLOBAL ROUTE AND REPAIR
-$(TOP_STAMPS)/5_1_grt.stamp: $(TOP_STAMPS)/4_1_cts.stamp FORCE
-	$(call run_stage,5_1_grt,$(TOP),$(TOP)/4_1_cts.odb $(TOP_VIEWS) flow/top_global_route.tcl $(FLOW_COMMON) $(TOP_SDC),\
+$(TOP_STAMPS)/5_1_grt.stamp: $(TOP_STAMPS)/4_2_balance.stamp FORCE
+	$(call run_stage,5_1_grt,$(TOP),$(TOP)/4_2_balance.odb $(TOP_VIEWS) flow/top_global_route.tcl flow/top_taps.tcl $(FLOW_COMMON) $(TOP_SDC),\
 	  $(TOP)/5_1_grt.odb,\
-	  env $(TOP_BUILT) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
-	  IN_DB=$(TOP)/4_1_cts.odb OUT_DB=$(TOP)/5_1_grt.odb $(OPENROAD) flow/top_global_route.tcl)
+	  env $(TOP_BUILT) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" SRAM_CLOCK_LEAD_PS=$(TOP_SRAM_CLOCK_LEAD) \
+	  IN_DB=$(TOP)/4_2_balance.odb OUT_DB=$(TOP)/5_1_grt.odb $(OPENROAD) flow/top_global_route.tcl)
 
 # FILL AND DETAILED ROUTE
 $(TOP_STAMPS)/5_2_route.stamp: $(TOP_STAMPS)/5_1_grt.stamp FORCE

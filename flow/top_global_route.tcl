@@ -21,6 +21,13 @@ global_route -congestion_iterations 20 -allow_congestion \
 estimate_parasitics -global_routing
 report_corners ${name}_routed
 
+# The taps' groups as this route clocks them, after their balance on the
+# previous stage's route.
+source [file dirname [info script]]/top_taps.tcl
+tap_setup
+file delete $reports/${name}_taps.txt
+tap_groups_report $reports/${name}_taps.txt
+
 # REPAIR
 repair_design
 global_route -start_incremental

@@ -11,6 +11,7 @@ set trunk_master [$db findMaster $buffer]
 set tap_master [$db findMaster BUFx4_ASAP7_75t_[vt_tag [lindex $::env(VT_LIST) 0]]]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+source [file dirname [info script]]/top_taps.tcl
 
 proc macro_boxes {master} {
   set boxes {}
@@ -21,21 +22,6 @@ proc macro_boxes {master} {
     }
   }
   return [lsort -integer -index 1 $boxes]
-}
-
-# A buffer's output net is named apart from the buffer, since the SPEF would
-# otherwise read the net's inner nodes (NAME:1) as pins of the instance.
-proc clock_buffer {master name x y input} {
-  set inst [odb::dbInst_create $::block $master $name]
-  set net [odb::dbNet_create $::block ${name}_clock]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  set x [expr {round($x / $::site_width) * $::site_width}]
-  set y [expr {round($y / $::row_height) * $::row_height}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $net
 }
 
 # GEOMETRY
@@ -84,6 +70,27 @@ foreach x $centres index {0 1 2 3 4 5 6 7} {
   lappend nodes [clock_buffer $trunk_master clk_trunk_3_$index $x $trunk_y [lindex $nets2 [expr {$index / 2}]]]
 }
 
+# SOUTH FEED
+# The tile row is closed to the top's wires up to M6. On placement estimates
+# a south tap's input ran straight across a tile from its node; the global
+# router took it down a 2.6 um plain channel and along the feeder strip,
+# about 250 um, and the south groups were clocked about 100 ps after the
+# rest. Each south tap is now fed down the middle channel through two
+# repeaters, one at each end of the channel, so that every segment runs
+# straight and the estimate holds.
+set middle_x [expr {([lindex $tiles 3 3] + [lindex $tiles 4 1]) / 2}]
+
+proc south_feed {column} {
+  set name clk_south_feed_$column
+  set net [$::block findNet ${name}_1_clock]
+  if {$net eq "NULL"} {
+    set upper [clock_buffer $::trunk_master ${name}_0 $::middle_x [expr {$::tile_top + $::row_height}] \
+      [lindex $::nodes $column]]
+    set net [clock_buffer $::trunk_master ${name}_1 $::middle_x [expr {$::tile_bottom - 2 * $::row_height}] $upper]
+  }
+  return $net
+}
+
 # TAPS
 # Registers go to the north or south tap of the nearest tile centre. A tile
 # and each SRAM get a tap of their own beside their clock pin.
@@ -106,8 +113,11 @@ foreach iterm $sinks {
     set name clk_tap_[expr {$y < $tile_bottom ? "south" : "north"}]_$column
     set net [$block findNet ${name}_clock]
     if {$net eq "NULL"} {
-      set tap_y [expr {$y < $tile_bottom ? $feeder_y : $trunk_y + $row_height}]
-      set net [clock_buffer $trunk_master $name [lindex $centres $column] $tap_y $node]
+      if {$y < $tile_bottom} {
+        set net [clock_buffer $trunk_master $name [lindex $centres $column] $feeder_y [south_feed $column]]
+      } else {
+        set net [clock_buffer $trunk_master $name [lindex $centres $column] [expr {$trunk_y + $row_height}] $node]
+      }
       lappend tap_names [$net getName]
     }
     $iterm connect $net
@@ -117,83 +127,3 @@ foreach iterm $sinks {
   }
 }
 
-# TAP BALANCE
-# Every group below a tap is brought to the same effective arrival at SS: the
-# mean at the registers' clock pins, a tile's pin arrival plus its own
-# insertion delay, and an SRAM's pin arrival plus the lead by which it must
-# run ahead of its request and read data registers (SRAM_CLOCK_LEAD_PS). Each
-# tap that is early by 0.7 of a buffer delay or more gets a chain of delay
-# buffers ahead of it, so that all groups end near the latest one. Rounding
-# to the nearest buffer overshot and raised the latest group every round.
-proc liberty_insertion {cell} {
-  foreach view [env_list EXTRA_LIBS] {
-    set file [string map {@CORNER@ SS} $view]
-    if {[string match *${cell}* [file tail $file]]} {
-      set handle [open $file]
-      set text [read $handle]
-      close $handle
-      if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-        return $value
-      }
-    }
-  }
-  error "no max_clock_tree_path for $cell in [env_list EXTRA_LIBS]"
-}
-set offsets [dict create xpc_tile [liberty_insertion xpc_tile] fakeram_256x128 $::env(SRAM_CLOCK_LEAD_PS)]
-
-proc tap_groups {} {
-  set groups {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set term [sta::sta_to_db_pin $pin]
-    set offset 0.0
-    set master [[[$term getInst] getMaster] getName]
-    if {[dict exists $::offsets $master]} {
-      set offset [dict get $::offsets $master]
-    }
-    set net [$term getNet]
-    while {$net ne "NULL"} {
-      if {[lsearch -exact $::group_names [$net getName]] >= 0} {
-        dict lappend groups [$net getName] [expr {[get_property $pin arrival_max_rise] + $offset}]
-        break
-      }
-      set driver NULL
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-  set means {}
-  dict for {name times} $groups {
-    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  return $means
-}
-
-proc balance_taps {round step file} {
-  set means [tap_groups]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set handle [open $file a]
-  dict for {name mean} $means {
-    set count [expr {int(floor(($latest - $mean) / $step + 0.3))}]
-    puts $handle [format "%d %-32s %8.1f %3d" $round $name $mean $count]
-    if {$count < 1} {
-      continue
-    }
-    set tap [$::block findInst [string range $name 0 end-6]]
-    set input [$tap findITerm A]
-    set net [$input getNet]
-    $input disconnect
-    lassign [$tap getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set net [clock_buffer $::tap_master [$tap getName]_delay_${round}_$index $x $y $net]
-    }
-    $input connect $net
-  }
-  close $handle
-}
