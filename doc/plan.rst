@@ -386,8 +386,12 @@ feeder strip, the tile row, the spine and the SRAM band.
   the spine, from the clock pin at the centre to one node over each tile.
   Each node feeds its column's taps: one for the top's registers north of the
   tile row and one for those south of it, each under a local tree, one for the
-  tile's clock pin and one for each SRAM of the column.
-- The taps are balanced at SS by chains of delay buffers, so that the mean
+  tile's clock pin and one for each SRAM of the column. A south tap is fed
+  down the middle channel through a repeater at each end of it, because the
+  tiles are closed to the top's wires below M7 and a direct feed detoured
+  through a plain channel.
+- The taps are balanced at SS by chains of delay buffers, three rounds on
+  placement estimates and one more on the global route, so that the mean
   register arrival under every tap, the tile's pin arrival plus its own
   insertion delay, and each SRAM's pin arrival plus 110 ps all meet. The SRAMs
   therefore run 110 ps ahead of their request and read data registers at SS

@@ -6,8 +6,12 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # LAYERS
 # Only M2 to M6 and the cell outlines are shown. M1, the implants and the
-# wells cover the whole core and hide the wires.
+# wells cover the whole core and hide the wires. A caller may name other
+# layers (-rd layers="30 40 ..."): at the top the outlines and M2 rails
+# cover the die at this scale.
 shown = {20, 30, 40, 50, 60, 100}
+if "layers" in globals():
+    shown = {int(number) for number in layers.split()}  # noqa: F821 - set by klayout -rd
 
 view = pya.LayoutView()
 view.load_layout(gds, True)  # noqa: F821 - set by klayout -rd

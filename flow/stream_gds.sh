@@ -43,3 +43,8 @@ klayout -zz \
   -rd tech_file="$folder/klayout.lyt" \
   -rd layer_map= \
   -r "$FLOW_HOME/util/def2stream.py"
+
+# The writer stamps the file with the time of writing, so that two streams of
+# the same layout differ and a sign-off run of one does not judge the other.
+# The file is written again without time stamps.
+klayout -zz -rd gds="$gds" -r "$(dirname "$0")/gds_no_timestamps.py"

@@ -153,7 +153,7 @@ $(TILE_STAMPS)/6_final.stamp: $(TILE_STAMPS)/5_2_route.stamp FORCE
 
 # GDS AND PICTURE
 $(TILE_STAMPS)/6_gds.stamp: $(TILE_STAMPS)/6_final.stamp FORCE
-	$(call run_stage,6_gds,$(TILE),$(TILE)/6_final.def flow/stream_gds.sh,$(TILE)/6_final.gds,\
+	$(call run_stage,6_gds,$(TILE),$(TILE)/6_final.def flow/stream_gds.sh flow/gds_no_timestamps.py,$(TILE)/6_final.gds,\
 	  env VT_LIST="$(TILE_VT)" flow/stream_gds.sh xpc_tile $(TILE)/6_final.def $(TILE)/6_final.gds)
 
 $(TILE_STAMPS)/6_image.stamp: $(TILE_STAMPS)/6_gds.stamp FORCE

@@ -208,13 +208,14 @@ $(TOP_STAMPS)/6_final.stamp: $(TOP_STAMPS)/5_2_route.stamp FORCE
 
 # GDS AND PICTURE
 $(TOP_STAMPS)/6_gds.stamp: $(TOP_STAMPS)/6_final.stamp $(TILE_STAMPS)/6_gds.stamp FORCE
-	$(call run_stage,6_gds,$(TOP),$(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/stream_gds.sh,$(TOP)/6_final.gds,\
+	$(call run_stage,6_gds,$(TOP),$(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/stream_gds.sh flow/gds_no_timestamps.py,$(TOP)/6_final.gds,\
 	  env VT_LIST="$(TOP_VT)" EXTRA_LEFS="$(TOP_RAM_LEF) $(TOP_TILE_LEF)" EXTRA_GDS=$(TOP_TILE_GDS) \
 	  GDS_ALLOW_EMPTY="fakeram.*" flow/stream_gds.sh xpc_top $(TOP)/6_final.def $(TOP)/6_final.gds)
 
 $(TOP_STAMPS)/6_image.stamp: $(TOP_STAMPS)/6_gds.stamp FORCE
 	$(call run_stage,6_image,$(TOP),$(TOP)/6_final.gds flow/layout_image.py,$(TOP)/reports/layout.png,\
-	  klayout -zz -rd gds=$(TOP)/6_final.gds -rd png=$(TOP)/reports/layout.png -r flow/layout_image.py)
+	  klayout -zz -rd gds=$(TOP)/6_final.gds -rd png=$(TOP)/reports/layout.png -rd layers="30 40 50 60 70" \
+	  -r flow/layout_image.py)
 
 # ABSTRACT
 $(TOP_STAMPS)/abstract_lef.stamp: $(TOP_STAMPS)/6_final.stamp FORCE

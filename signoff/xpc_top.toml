@@ -1,5 +1,6 @@
 include = "signoff/xpc_top.limits.toml"
 design = "design.json"
+patience = 4                       # the top is about 70,000 cells and eight tiles
 
 [files]
 synth = "build/xpc_top/1_synth.v"
