@@ -20,4 +20,6 @@ top placement 4        47cc001  top     detailed placement    -86.8      -17,331
 top route 1            3863f50  top     global route          -46.6      -11,478      +6.2 FF          2,003           83,260 / 73,740        05-top-clock-trunk.rst
 top placement 5        068eb50  top     detailed placement    -68.0      -3,415                                        83,360 / 69,315 (CTS)  05-top-clock-trunk.rst
 top route 2            068eb50  top     global route          -53.0      -8,542       +5.8 FF          0               tree figures           05-top-clock-trunk.rst
+top route trial        3b68fbb  top     GDS (no -arith_tree)  -57.3      -2,393       -5.8 FF          0         0     83,294 / 56,357        06-top-route.rst
+top route 3            3b68fbb  top     sign-off (OPEN)       -50.9      -3,261       -12.5 FF         0         0     83,337 / 56,986        06-top-route.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

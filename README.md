@@ -8,7 +8,7 @@ top level (`xpc_top`) turns coupler loopback measurements into new taps and
 writes them into the bank that the current TDD direction is not using. A
 256-bit beam-weight bus crosses the block through two pipeline stages.
 
-![xpc_tile after routing](runs/img/tile-route.png)
+![xpc_top after routing](runs/img/top-route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -17,69 +17,77 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-Figures below come from commits 72a506c to 068eb50, and each row names the
-run record that gave it. The tile `xpc_tile` gives **SIGNOFF PASS** (27 checks
-passed, the rest not applicable) on commit 6f59f07 with its recorded figures,
-and its RTL and GDS are unchanged since. The design as a whole is **not signed
-off**: the top has been through its clock tree and global routing (no
-overflow on commit 068eb50), and has no detailed route or GDS yet. RTL freeze is
-not declared, because the top's setup misses point at the engine's inverse.
+Figures below come from commits 72a506c to 3b68fbb, and each row names the
+run record that gave it. The tile `xpc_tile` gives **SIGNOFF PASS** (26
+checks passed, the rest not applicable) on the layout of commit 6f59f07,
+its GDS as streamed by commit 6e51e0e, and the frozen RTL. The design as a whole is **not signed
+off**: the top went through detailed routing to GDS on commit 3b68fbb (GDS
+streamed by 6e51e0e), and its whole sign-off run ends **SIGNOFF OPEN** (25
+checks passed; open: rtl, slack, clocks, electrical), each miss listed in
+signoff/pending with its figure (runs/06-top-route.rst).
+
+**RTL freeze** is declared on the RTL of commit 47cc001, unchanged since.
+The outlines at freeze are the tile's 61.344 x 117.72 um (58% of the scan
+netlist's cell area) and the die's 524.88 x 262.44 um, derived in
+doc/plan.rst (Sizes). From here an RTL change needs a reason from a report,
+a review or a failing test, written in its commit.
 
 Closed:
 
 - Specification, interface tables and review table (three reviews, the last
   of the burst priority change made at layout); the bit-exact reference model
   and its vectors.
-- Full-size RTL of both levels, with TAPS = 4 set by trial synthesis.
-- The testbench: all nine runs pass on the RTL of 47cc001, with coverage and
-  mutants above their bars (`signoff run ... --only lock,design,bench,coverage,mutants`).
+- Full-size RTL of both levels, with TAPS = 4 set by trial synthesis; frozen.
+- The testbench: all nine runs pass on the frozen RTL, with coverage and
+  mutants above their bars; CI runs them (`signoff run ... --only
+  lock,design,bench,coverage,mutants`).
 - The tile through GDS, views and a whole sign-off run (runs/04-tile-route.rst).
-- The top's back-end stages exist (`make top-gds top-abstract`): own-chain
-  stitching, a clock trunk with balanced taps, global and detailed routing,
-  extraction, GDS and views. `make handoff` and `make signoff` collect the views
-  and run the command and the project's checks on both levels.
-- Project checks: scan shift simulation (tile chains and the tile chains
-  through the top pass), four-state reset simulation (passes on the
-  synthesized netlists), flat timing, skew across the hierarchy, SLVT share
-  and tile utilization (scripts/, flow/dft.mk, flow/hier.mk), each seen to fail
-  on a damaged input.
+- The top through synthesis, scan, clock trunk, global and detailed routing
+  (no violations), extraction, GDS with the tile merged, and views for each
+  corner (`make top-gds top-abstract`, runs/06-top-route.rst).
+- On the top's final netlists: scan shift through all 20 chains (38,256
+  flops), four-state reset, skew across the hierarchy (65.5 ps at SS on timed
+  paths), SLVT share (tile 15.3%, top 5.1%) and the tile's utilization, each
+  passing (runs/06).
+- Streamed GDS carry no time stamps, so a rebuild gives the same file.
 
 Open:
 
-- Top setup: -53.0 ps at SS after the clock tree on commit 068eb50 (-46.6 ps on
-  3863f50), all in the engine's inverse (24 to 28 gates per cycle). This needs
-  a shorter path in the inverse, by RTL or by a stronger repair
-  (runs/05-top-clock-trunk.rst).
-- Top routing: with the feeder strip at 23.8 um (was 15.1 um, which overflowed
-  in 2,003 gcells) global routing has no overflow. On global-route parasitics
-  the feeder-strip register at the end of the worst path was clocked 89 ps
-  before the mean, so the clock taps must be balanced again at that stage. The stage's repair was
-  still running when this was written, and detailed routing has not started.
-- Top GDS, views, sign-off run, and therefore the listing of the top's misses
-  in signoff/pending; `make signoff` has not been run from a clean checkout.
-- The top's own scan chains (16 to 19) are not yet simulated, and the
-  reset simulation has not yet run on final netlists.
+- Top setup: -50.9 ps at SS on 199 endpoints, from `smp_in_valid` into the
+  input feeder; top hold: -12.5 ps at FF on 5 endpoints. No ECO stage runs on
+  the routed database: the trials of one stopped in the resizer (RSZ-0074)
+  or crashed in the global router's callbacks (runs/06).
+- Clock port skew: 61.0 ps against 45.2 ps for 469 of 1,621 port registers,
+  in the feeder strip's groups; the register skew grew from 63 ps after the
+  tree to 92 ps on routed wires.
+- Slew: 212 pins over 320 ps at SS; the flow repairs slew only up to global
+  routing.
+- The rtl check proves 1,138 registers and 1,349 SRAM inputs not equal,
+  because 2,131 RTL registers find no partner in the netlist; the bench
+  passes on both netlists and equiv passes. The cause is in synthesis's
+  register names or merging, and was there before commit 3b68fbb.
+- `make signoff` has not yet been run from a clean checkout; its steps have
+  each been run on their own (runs/06).
 - The tile's Liberty views read up to 20 ps better in hold and 59 ps better in
-  setup at the broadcast pins than flat timing on a trial clock tree; the
-  top needs that margin or flat closure.
+  setup at the broadcast pins than flat timing on a trial clock tree.
 
 ## Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +19.5 ps after routing (extracted); top -53.0 ps after its clock tree (placement parasitics) | runs/04, runs/05 |
-| hold | 8 ps uncertainty, SS and FF | tile +5.6 ps at FF after routing; top +5.8 ps at FF after its clock tree | runs/04, runs/05 |
+| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +19.5 ps (sign-off); top -50.9 ps on 199 endpoints (sign-off, 3b68fbb) | runs/04, runs/06 |
+| hold | 8 ps uncertainty, SS and FF | tile +5.6 ps at FF (sign-off); top -12.5 ps at FF on 5 endpoints (sign-off, 3b68fbb) | runs/04, runs/06 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
-| clock skew | 100 ps across the hierarchy | tile alone 64 ps at SS; after the top's tree, top registers 572 to 650 ps at SS (78.5 ps) and tile flops (pin plus insertion) 651 to 659 ps, placement parasitics; not yet measured flat on a routed top | runs/04, runs/05 |
+| clock skew | 100 ps across the hierarchy | 65.5 ps at SS on timed paths across both levels, routed and extracted (insertion 496 to 684 ps); sign-off's port skew misses (61.0 ps against 45.2 ps) | scripts/clock_skew.tcl, runs/06 |
 | floorplan | 2:1, samples south, loopback north, bus west to east | 524.88 x 262.44 um, pin sides checked | scripts/check_floorplan.tcl |
 | tile utilization | 58% at start | 58.0% (61.344 x 117.72 um) | scripts/check_floorplan.tcl, scripts/tile_utilization.tcl |
 | plain channels | at most 12 um | 2.59 um between tiles, 11.23 um in the middle | flow/top_floorplan.tcl report |
 | layers | tile M1 to M6, top to M7, M8 and M9 power | flow settings checked | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells per level | tile 15.3% of logic cells after routing, top 3.3% of all placed cells | scripts/vt_share.tcl, runs/05 |
-| IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top not measured by sign-off | runs/04 |
-| cells | tile 52,000 planned, top 35,000 planned | tile 28,315, top 47,699 after synthesis | runs/01, runs/05 |
+| SLVT share | at most 25% of cells per level | tile 15.3%, top 5.1% of logic cells after routing | scripts/vt_share.tcl, runs/06 |
+| IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.37% (sign-off) | runs/04, runs/06 |
+| cells | tile 52,000 planned, top 35,000 planned | tile 28,315, top 47,869 after synthesis (at most 52,500) | runs/01, runs/06 |
 
 ## Building and testing
 
