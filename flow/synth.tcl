@@ -41,6 +41,24 @@ hierarchy -check -top $design
 # The clock gates are instantiated cells, and nothing may restructure them.
 setattr -set keep 1 t:ICG*
 
+# REGISTER ARRAYS AND SRAM REQUEST REGISTERS
+# With ARRAYS_TO_FLOPS, unpacked register arrays become flops here, one word
+# at a time, so that a flop is named ARRAY[word][bit] as in the RTL. Left to
+# synth, arrays with constant addresses are first widened into one word.
+# KEEP_REGISTERS names registers that must not be merged with equal ones, so
+# that each SRAM keeps its own request registers beside its pins.
+set keep_registers [setting KEEP_REGISTERS]
+if {[setting ARRAYS_TO_FLOPS 0] || $keep_registers ne ""} {
+  yosys proc
+}
+if {[setting ARRAYS_TO_FLOPS 0]} {
+  memory_collect
+  memory_map
+}
+foreach name $keep_registers {
+  setattr -set keep 1 w:$name %ci1:+\$dff\[Q\] t:\$dff %i
+}
+
 # COARSE AND FINE
 # SYNTH_ARGS adds options to both halves of synth.
 synth -flatten -top $design -run :fine {*}[setting SYNTH_ARGS] \

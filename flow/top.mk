@@ -44,6 +44,11 @@ TOP_ADDER_MAP ?= $(TILE_ADDER_MAP)
 TOP_ABC_TARGET ?= 700
 TOP_SYNTH_ARGS ?= -arith_tree
 TOP_DENSITY ?= 0.65
+# Register arrays are mapped to flops ahead of synth, and each SRAM wrapper
+# keeps its own request registers, so that the sign-off comparison with the
+# RTL can pair every register by name (runs/07).
+TOP_ARRAYS_TO_FLOPS ?= 1
+TOP_KEEP_REGISTERS ?= u_c*.req_q u_c*.we_q u_c*.addr_q u_c*.wdata_q
 
 # Power of one tile for the drop estimate, in mW: the routed tile's sign-off
 # power under the workload run.
@@ -78,7 +83,8 @@ top-clean:
 $(TOP_STAMPS)/1_synth.stamp: FORCE
 	$(call run_stage,1_synth,$(TOP),$(TOP_RTL) flow/synth.tcl flow/top_synth.tcl $(TOP_ABC) $(TOP_ADDER_MAP),$(TOP)/1_synth.v,\
 	  env $(TOP_ENV) VT_LIST="$(TOP_SYNTH_VT)" THREADS=$(THREADS) RTL_FILES="--blackboxed-module xpc_tile $(TOP_RTL)" \
-	  ABC_SCRIPT=$(TOP_ABC) ADDER_MAP=$(TOP_ADDER_MAP) SYNTH_ARGS="$(TOP_SYNTH_ARGS)" CLOCK_PERIOD=$(TOP_ABC_TARGET) OUT_NETLIST=$(TOP)/1_synth.v $(YOSYS) -c flow/top_synth.tcl)
+	  ABC_SCRIPT=$(TOP_ABC) ADDER_MAP=$(TOP_ADDER_MAP) SYNTH_ARGS="$(TOP_SYNTH_ARGS)" \
+	  ARRAYS_TO_FLOPS=$(TOP_ARRAYS_TO_FLOPS) KEEP_REGISTERS="$(TOP_KEEP_REGISTERS)" CLOCK_PERIOD=$(TOP_ABC_TARGET) OUT_NETLIST=$(TOP)/1_synth.v $(YOSYS) -c flow/top_synth.tcl)
 
 # SCAN REPLACEMENT
 $(TOP_STAMPS)/2_1_scan.stamp: $(TOP_STAMPS)/1_synth.stamp $(TOP_TILE_DEPS) FORCE
