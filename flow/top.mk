@@ -12,12 +12,13 @@ TOP_SDC_SHIFT := constraints/xpc_top.shift.sdc
 TOP_SDC := $(TOP_SDC_DRIVERS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/xpc_top.scan.sdc
 
 # TILE VIEWS
-# The tile's abstract LEF is built first unless TOP_TILE_LEF names another.
-# Its Liberty views are used once the tile flow has written them, and until
-# then the tiles are black boxes to the timer.
+# The tile's abstract LEF and its Liberty views are built first unless
+# TOP_TILE_LEF names another LEF, in which case the tiles are black boxes to
+# the timer unless TOP_TILE_LIB names views as well.
 TOP_TILE_LEF ?= $(TILE)/xpc_tile.lef
-TOP_TILE_DEPS := $(if $(filter $(TILE)/xpc_tile.lef,$(TOP_TILE_LEF)),$(TILE_STAMPS)/abstract_lef.stamp)
-TOP_TILE_LIB ?= $(if $(wildcard $(TILE)/xpc_tile_SS.lib),$(TILE)/xpc_tile_@CORNER@.lib)
+TOP_TILE_OWN := $(filter $(TILE)/xpc_tile.lef,$(TOP_TILE_LEF))
+TOP_TILE_DEPS := $(if $(TOP_TILE_OWN),$(addprefix $(TILE_STAMPS)/abstract_,lef.stamp SS.stamp TT.stamp FF.stamp))
+TOP_TILE_LIB ?= $(if $(TOP_TILE_OWN),$(TILE)/xpc_tile_@CORNER@.lib)
 TOP_RAM_LEF := $(TOP_PLATFORM)/lef/fakeram_256x128.lef
 TOP_RAM_LIB := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib
 TOP_VIEWS := $(TOP_TILE_LEF) $(subst @CORNER@,SS,$(TOP_TILE_LIB))
