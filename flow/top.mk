@@ -158,12 +158,13 @@ TOP_SRAM_CLOCK_LEAD ?= 110
 TOP_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.15 M5 0.1 M6 0.15 M7 0.1
 TOP_TILE_GDS := $(TILE)/6_final.gds
 
-.PHONY: top-stitch top-cts top-balance top-grt top-route top-finish top-gds top-abstract
+.PHONY: top-stitch top-cts top-balance top-grt top-route top-eco top-finish top-gds top-abstract
 top-stitch: $(TOP_STAMPS)/3_3_stitch.stamp
 top-cts: $(TOP_STAMPS)/4_1_cts.stamp
 top-balance: $(TOP_STAMPS)/4_2_balance.stamp
 top-grt: $(TOP_STAMPS)/5_1_grt.stamp
 top-route: $(TOP_STAMPS)/5_2_route.stamp
+top-eco: $(TOP_STAMPS)/5_4_eco_route.stamp
 top-finish: $(TOP_STAMPS)/6_final.stamp
 top-gds: $(TOP_STAMPS)/6_gds.stamp $(TOP_STAMPS)/6_image.stamp
 top-abstract: $(TOP_STAMPS)/abstract_lef.stamp $(TOP_STAMPS)/abstract_SS.stamp \
@@ -205,12 +206,31 @@ $(TOP_STAMPS)/5_2_route.stamp: $(TOP_STAMPS)/5_1_grt.stamp FORCE
 	  $(TOP)/5_2_route.odb,\
 	  env $(TOP_ENV) IN_DB=$(TOP)/5_1_grt.odb OUT_DB=$(TOP)/5_2_route.odb $(OPENROAD) flow/detail_route.tcl)
 
+# ECO ON THE ROUTED DATABASE
+# Taps balanced on extracted wires, hold buffers, and drivers resized for
+# slew, with an incremental global route (flow/top_eco.tcl), then the
+# detailed route of the changes (flow/top_eco_route.sh).
+TOP_TAP_STEP ?= 25
+TOP_HOLD_CELL ?= BUFx2_ASAP7_75t_R
+$(TOP_STAMPS)/5_3_eco.stamp: $(TOP_STAMPS)/5_2_route.stamp FORCE
+	$(call run_stage,5_3_eco,$(TOP),$(TOP)/5_2_route.odb $(TOP_VIEWS) flow/top_eco.tcl flow/top_taps.tcl $(FLOW_COMMON) $(TOP_SDC),\
+	  $(TOP)/5_3_eco.odb,\
+	  env $(TOP_BUILT) SRAM_CLOCK_LEAD_PS=$(TOP_SRAM_CLOCK_LEAD) TAP_STEP_PS=$(TOP_TAP_STEP) HOLD_CELL=$(TOP_HOLD_CELL) \
+	  LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
+	  IN_DB=$(TOP)/5_2_route.odb OUT_DB=$(TOP)/5_3_eco.odb $(OPENROAD) flow/top_eco.tcl)
+
+$(TOP_STAMPS)/5_4_eco_route.stamp: $(TOP_STAMPS)/5_3_eco.stamp FORCE
+	$(call run_stage,5_4_eco_route,$(TOP),$(TOP)/5_3_eco.odb flow/top_eco_route.tcl flow/top_eco_route.sh $(FLOW_COMMON),\
+	  $(TOP)/5_4_eco_route.odb,\
+	  flow/top_eco_route.sh $(TOP)/logs/5_4_eco_route_attempt.log \
+	  env $(TOP_ENV) IN_DB=$(TOP)/5_3_eco.odb OUT_DB=$(TOP)/5_4_eco_route.odb $(OPENROAD) flow/top_eco_route.tcl)
+
 # FINAL DATABASE, NETLIST AND EXTRACTION
 TOP_FINAL := $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef
-$(TOP_STAMPS)/6_final.stamp: $(TOP_STAMPS)/5_2_route.stamp FORCE
-	$(call run_stage,6_final,$(TOP),$(TOP)/5_2_route.odb $(TOP_VIEWS) flow/finish.tcl $(FLOW_COMMON) $(TOP_SDC),\
+$(TOP_STAMPS)/6_final.stamp: $(TOP_STAMPS)/5_4_eco_route.stamp FORCE
+	$(call run_stage,6_final,$(TOP),$(TOP)/5_4_eco_route.odb $(TOP_VIEWS) flow/finish.tcl $(FLOW_COMMON) $(TOP_SDC),\
 	  $(TOP_FINAL),\
-	  env $(TOP_BUILT) IN_DB=$(TOP)/5_2_route.odb OUT_DB=$(TOP)/6_final.odb OUT_DEF=$(TOP)/6_final.def \
+	  env $(TOP_BUILT) IN_DB=$(TOP)/5_4_eco_route.odb OUT_DB=$(TOP)/6_final.odb OUT_DEF=$(TOP)/6_final.def \
 	  OUT_NETLIST=$(TOP)/6_final.v OUT_SPEF=$(TOP)/6_final.spef $(OPENROAD) flow/finish.tcl)
 
 # GDS AND PICTURE
