@@ -393,7 +393,12 @@ feeder strip, the tile row, the spine and the SRAM band.
 - The taps are balanced at SS by chains of delay buffers, three rounds on
   placement estimates and one more on the global route, so that the mean
   register arrival under every tap, the tile's pin arrival plus its own
-  insertion delay, and each SRAM's pin arrival plus 110 ps all meet. The SRAMs
+  insertion delay, and each SRAM's pin arrival plus 110 ps all meet. Neither
+  estimate follows the routed wires closely enough (the south taps came out
+  35 to 60 ps later than estimated, and some SRAM taps up to 70 ps earlier),
+  so an ECO stage on the routed database balances the taps once more on the
+  extracted wires, towards the mean register arrival, by adding delay
+  buffers or taking the last ones out of a tap's chain. The SRAMs
   therefore run 110 ps ahead of their request and read data registers at SS
   (about 70 ps at FF). That covers their 50 ps input hold and stays below their
   196 ps of fastest clock-to-output, on which the read data registers' own hold

@@ -212,11 +212,13 @@ $(TOP_STAMPS)/5_2_route.stamp: $(TOP_STAMPS)/5_1_grt.stamp FORCE
 # detailed route of the changes (flow/top_eco_route.sh).
 TOP_TAP_STEP ?= 25
 TOP_HOLD_CELL ?= BUFx2_ASAP7_75t_R
+TOP_ECO_HOLD_MARGIN ?= 4
+TOP_ECO_SETUP_GUARD ?= 50
 $(TOP_STAMPS)/5_3_eco.stamp: $(TOP_STAMPS)/5_2_route.stamp FORCE
 	$(call run_stage,5_3_eco,$(TOP),$(TOP)/5_2_route.odb $(TOP_VIEWS) flow/top_eco.tcl flow/top_taps.tcl $(FLOW_COMMON) $(TOP_SDC),\
 	  $(TOP)/5_3_eco.odb,\
 	  env $(TOP_BUILT) SRAM_CLOCK_LEAD_PS=$(TOP_SRAM_CLOCK_LEAD) TAP_STEP_PS=$(TOP_TAP_STEP) HOLD_CELL=$(TOP_HOLD_CELL) \
-	  LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) \
 	  IN_DB=$(TOP)/5_2_route.odb OUT_DB=$(TOP)/5_3_eco.odb $(OPENROAD) flow/top_eco.tcl)
 
 $(TOP_STAMPS)/5_4_eco_route.stamp: $(TOP_STAMPS)/5_3_eco.stamp FORCE

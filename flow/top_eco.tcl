@@ -25,11 +25,14 @@ set touched {}
 set free [dict create]
 
 # TAP BALANCE ON EXTRACTED PARASITICS
-# The taps were balanced on placement and global-route estimates, which put
-# the south taps' long feeds 35 to 60 ps early and the SRAM taps up to 70 ps
-# late against the routed wires. Each group is brought to the mean arrival
-# at the top's registers, by delay buffers ahead of a tap that is early and
-# by taking the last delay buffers out of the chain of one that is late.
+# The taps were balanced on placement and global-route estimates. Against
+# the routed wires of commit 3b68fbb the south taps came 35 to 60 ps later
+# than estimated and some SRAM taps up to 70 ps earlier. Each group is
+# brought to the mean arrival at the top's registers, by delay buffers ahead
+# of a tap that is early and by taking the last delay buffers out of the
+# chain of one that is late. A group that clocks port registers is centred
+# on the middle of their arrivals instead of its own mean, because sign-off
+# holds every port register within 5% of the period of the mean.
 source [file dirname [info script]]/top_taps.tcl
 tap_setup
 
@@ -47,6 +50,110 @@ proc register_mean {} {
   return [expr {$sum / $count}]
 }
 
+# Registers that a port reaches, or that reach a port, through logic alone.
+# Ports under case analysis (scan_en) are left out, as in functional timing.
+proc is_register {inst} {
+  return [regexp {^S?DF} [[$inst getMaster] getName]]
+}
+
+proc is_stop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [string match ICG* [$master getName]]}]
+}
+
+proc port_registers {} {
+  set names [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach term [$::block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [lsearch -exact [concat clk [env_list FREE_PORTS]] [$term getName]] >= 0} {
+      continue
+    }
+    if {[$term getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  while {[llength $forward] > 0} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen f[$net getId]]} {
+      continue
+    }
+    dict set seen f[$net getId] 1
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[is_register $inst]} {
+        dict set names [$inst getName] 1
+      } elseif {![is_stop $inst]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend forward [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  while {[llength $backward] > 0} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen b[$net getId]]} {
+      continue
+    }
+    dict set seen b[$net getId] 1
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [is_stop $driver]} {
+      continue
+    }
+    if {[is_register $driver]} {
+      dict set names [$driver getName] 1
+      continue
+    }
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+        lappend backward [$other getNet]
+      }
+    }
+  }
+  return $names
+}
+
+# The middle of the port registers' clock arrivals under each tap.
+proc port_register_middles {} {
+  set ports [port_registers]
+  puts "port registers [dict size $ports]"
+  set arrivals [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {![dict exists $ports [[$term getInst] getName]]} {
+      continue
+    }
+    set net [$term getNet]
+    while {$net ne "NULL" && [lsearch -exact $::group_names [$net getName]] < 0} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+        set net NULL
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net ne "NULL"} {
+      dict lappend arrivals [$net getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  set middles [dict create]
+  dict for {group times} $arrivals {
+    dict set middles $group [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  }
+  return $middles
+}
+
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -58,11 +165,15 @@ proc net_driver {net} {
 
 set step $::env(TAP_STEP_PS)
 set target [register_mean]
+set middles [port_register_middles]
 set handle [open $reports/${name}_taps.txt w]
 puts $handle [format "target %.1f" $target]
 dict for {group mean} [tap_groups] {
   set tap [$block findInst [string range $group 0 end-6]]
   set input [$tap findITerm A]
+  if {[dict exists $middles $group]} {
+    set mean [dict get $middles $group]
+  }
   set delta [expr {$target - $mean}]
   set count [expr {int(floor(abs($delta) / $step + 0.3))}]
   puts $handle [format "%-32s %8.1f %+4d" $group $mean [expr {$delta < 0 ? -$count : $count}]]
@@ -101,12 +212,15 @@ report_clock_arrivals $reports/${name}_balanced_clock.txt
 # HOLD BUFFERS THAT SETUP CANNOT AFFORD
 # Hold repair before routing saw the port registers of the feeder strip
 # clocked late and buffered the sample inputs. With the taps balanced, a
-# hold buffer on a failing setup path is taken out where its paths keep the
-# hold margin without it. Paths are read out before any edit, since an edit
+# hold buffer on a setup path within ECO_SETUP_GUARD of failing is taken out
+# where its paths keep ECO_HOLD_MARGIN without it. The guard covers a hold
+# buffer's delay at SS and the 20 ps by which sign-off's extraction read the
+# top's setup worse than the flow's on commit 3b68fbb. Paths are read out before any edit, since an edit
 # invalidates the tool's path objects. Slacks from get_property are in ps.
-set hold_margin $::env(HOLD_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_guard $::env(ECO_SETUP_GUARD)
 set candidates {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_guard -group_path_count 5000 -endpoint_path_count 1] {
   foreach pin [[$path_end path] pins] {
     set inst_name [get_name [get_cells -of_objects $pin]]
     if {[string match hold* $inst_name]} {
@@ -150,8 +264,8 @@ foreach inst_name [lsort -unique $candidates] {
 puts "removed $removed of [llength [lsort -unique $candidates]] hold buffers on failing setup paths"
 
 # HOLD REPAIR
-# Each endpoint under the hold margin at any corner gets a delay buffer ahead
-# of its pin, in rounds, where its setup slack allows.
+# Each endpoint under ECO_HOLD_MARGIN at any corner gets a delay buffer ahead
+# of its pin, in rounds, where its setup slack stays above ECO_SETUP_GUARD.
 set hold_cell [lindex [get_lib_cells $::env(HOLD_CELL)] 0]
 set added 0
 for {set round 0} {$round < 4} {incr round} {
@@ -162,7 +276,7 @@ for {set round 0} {$round < 4} {incr round} {
   set count 0
   foreach pin_name $pins {
     set pin [get_pins $pin_name]
-    if {[get_property $pin slack_max] < 2 * $hold_margin} {
+    if {[get_property $pin slack_max] < $setup_guard} {
       continue
     }
     set inst [[sta::sta_to_db_pin $pin] getInst]
