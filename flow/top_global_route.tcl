@@ -13,7 +13,8 @@ foreach {layer adjustment} [env_list LAYER_ADJUSTMENTS] {
 # one track over after the router's extra iterations (12 in a trial, after
 # 50 iterations and 50 minutes). They are left to the detailed router, which
 # has the whole gcell's tracks, so the global route stops after 20 iterations
-# and goes on with what is left.
+# and goes on with what is left, in the incremental routes after each repair
+# too (30 gcells over on the netlist of commit 9543f82).
 set name [file rootname [file tail $::env(OUT_DB)]]
 pin_access
 global_route -congestion_iterations 20 -allow_congestion \
@@ -32,14 +33,14 @@ tap_groups_report $reports/${name}_taps.txt
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/${name}_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${name}_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/${name}_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${name}_congestion_timing.rpt
 
 # CHECKS AND REPORTS
 check_placement -verbose
