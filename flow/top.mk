@@ -214,10 +214,15 @@ TOP_TAP_STEP ?= 25
 TOP_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 TOP_ECO_HOLD_MARGIN ?= 4
 TOP_ECO_SETUP_GUARD ?= 50
-$(TOP_STAMPS)/5_3_eco.stamp: $(TOP_STAMPS)/5_2_route.stamp FORCE
-	$(call run_stage,5_3_eco,$(TOP),$(TOP)/5_2_route.odb $(TOP_VIEWS) flow/top_eco.tcl flow/top_taps.tcl $(FLOW_COMMON) $(TOP_SDC),\
+$(TOP_STAMPS)/5_3_extract.stamp: $(TOP_STAMPS)/5_2_route.stamp FORCE
+	$(call run_stage,5_3_extract,$(TOP),$(TOP)/5_2_route.odb $(TOP_VIEWS) flow/extract.tcl $(FLOW_COMMON) $(TOP_SDC),\
+	  $(TOP)/5_3_extract.spef,\
+	  env $(TOP_BUILT) IN_DB=$(TOP)/5_2_route.odb OUT_SPEF=$(TOP)/5_3_extract.spef $(OPENROAD) flow/extract.tcl)
+
+$(TOP_STAMPS)/5_3_eco.stamp: $(TOP_STAMPS)/5_3_extract.stamp FORCE
+	$(call run_stage,5_3_eco,$(TOP),$(TOP)/5_2_route.odb $(TOP)/5_3_extract.spef $(TOP_VIEWS) flow/top_eco.tcl flow/top_taps.tcl $(FLOW_COMMON) $(TOP_SDC),\
 	  $(TOP)/5_3_eco.odb,\
-	  env $(TOP_BUILT) SRAM_CLOCK_LEAD_PS=$(TOP_SRAM_CLOCK_LEAD) TAP_STEP_PS=$(TOP_TAP_STEP) HOLD_CELL=$(TOP_HOLD_CELL) \
+	  env $(TOP_BUILT) SPEF_FILE=$(TOP)/5_3_extract.spef SRAM_CLOCK_LEAD_PS=$(TOP_SRAM_CLOCK_LEAD) TAP_STEP_PS=$(TOP_TAP_STEP) HOLD_CELL=$(TOP_HOLD_CELL) \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) \
 	  IN_DB=$(TOP)/5_2_route.odb OUT_DB=$(TOP)/5_3_eco.odb $(OPENROAD) flow/top_eco.tcl)
 

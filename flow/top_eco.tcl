@@ -5,16 +5,14 @@ routing_layers
 set name [file rootname [file tail $::env(OUT_DB)]]
 set block [ord::get_db_block]
 
-# EXTRACTION
-# The routed wires are extracted and read for each corner, as in the final
-# stage, so that the edits below are judged on the parasitics that sign-off
-# reads. Nets that the edits make are timed without wires until they are
-# routed, and stay short, since every new cell goes beside the pin it serves.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $reports/${name}_before.spef
-write_spef $spef
+# PARASITICS
+# The routed wires are extracted in a session of their own (flow/extract.tcl)
+# and read here for each corner, so that the edits below are judged on the
+# parasitics that sign-off reads. Nets that the edits make are timed without
+# wires until they are routed, and stay short, since every new cell goes
+# beside the pin it serves.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(SPEF_FILE)
 }
 report_corners ${name}_before
 report_clock_arrivals $reports/${name}_before_clock.txt
