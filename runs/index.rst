@@ -22,4 +22,6 @@ top placement 5        068eb50  top     detailed placement    -68.0      -3,415 
 top route 2            068eb50  top     global route          -53.0      -8,542       +5.8 FF          0               tree figures           05-top-clock-trunk.rst
 top route trial        3b68fbb  top     GDS (no -arith_tree)  -57.3      -2,393       -5.8 FF          0         0     83,294 / 56,357        06-top-route.rst
 top route 3            3b68fbb  top     sign-off (OPEN)       -50.9      -3,261       -12.5 FF         0         0     83,337 / 56,986        06-top-route.rst
+top ECO trial 1        38b1a40  top     ECO, route, timing    -31.4      -2,704       +9.0 FF          0         0     on 3b68fbb's route     07-top-eco.rst
+top route 4            3180d30  top     global route          -310       -11,845      -69.1 repair              30              58,842 (GRT cells)     07-top-eco.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

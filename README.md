@@ -17,14 +17,16 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-Figures below come from commits 72a506c to 3b68fbb, and each row names the
+Figures below come from commits 72a506c to 4487bcc, and each row names the
 run record that gave it. The tile `xpc_tile` gives **SIGNOFF PASS** (26
 checks passed, the rest not applicable) on the layout of commit 6f59f07,
 its GDS as streamed by commit 6e51e0e, and the frozen RTL. The design as a whole is **not signed
 off**: the top went through detailed routing to GDS on commit 3b68fbb (GDS
 streamed by 6e51e0e), and its whole sign-off run ends **SIGNOFF OPEN** (25
 checks passed; open: rtl, slack, clocks, electrical), each miss listed in
-signoff/pending with its figure (runs/06-top-route.rst).
+signoff/pending with its figure (runs/06-top-route.rst). An ECO stage on
+that routed database, read by sign-off's timing checks, brings hold to a
+pass and the other misses close to their limits (runs/07-top-eco.rst).
 
 **RTL freeze** is declared on the RTL of commit 47cc001, unchanged since.
 The outlines at freeze are the tile's 61.344 x 117.72 um (58% of the scan
@@ -45,29 +47,36 @@ Closed:
 - The top through synthesis, scan, clock trunk, global and detailed routing
   (no violations), extraction, GDS with the tile merged, and views for each
   corner (`make top-gds top-abstract`, runs/06-top-route.rst).
-- On the top's final netlists: scan shift through all 20 chains (38,256
-  flops), four-state reset, skew across the hierarchy (65.5 ps at SS on timed
-  paths), SLVT share (tile 15.3%, top 5.1%) and the tile's utilization, each
-  passing (runs/06).
+- On the top's final netlists of commit 3b68fbb: scan shift through all 20
+  chains (38,256 flops), four-state reset, skew across the hierarchy (65.5 ps
+  at SS on timed paths), SLVT share (tile 15.3%, top 5.1%) and the tile's
+  utilization, each passing (runs/06).
+- The top's synthesis keeps the RTL's register names and each SRAM's own
+  request registers; `signoff run --only rtl` passes on its synthesized
+  netlist (commit 9543f82, runs/07).
+- An ECO stage on the top's routed database (extraction, tap balance on the
+  extracted wires, hold and slew edits, incremental routes with a retry on
+  DRT-1231), run on the routed database of commit 3b68fbb (runs/07).
 - Streamed GDS carry no time stamps, so a rebuild gives the same file.
 
 Open:
 
-- Top setup: -50.9 ps at SS on 199 endpoints, from `smp_in_valid` into the
-  input feeder; top hold: -12.5 ps at FF on 5 endpoints. No ECO stage runs on
-  the routed database: the trials of one stopped in the resizer (RSZ-0074)
-  or crashed in the global router's callbacks (runs/06).
-- Clock port skew: 61.0 ps against 45.2 ps for 469 of 1,621 port registers,
-  in the feeder strip's groups; the register skew grew from 63 ps after the
-  tree to 92 ps on routed wires.
-- Slew: 212 pins over 320 ps at SS; the flow repairs slew only up to global
-  routing.
-- The rtl check proves 1,138 registers and 1,349 SRAM inputs not equal,
-  because 2,131 RTL registers find no partner in the netlist; the bench
-  passes on both netlists and equiv passes. The cause is in synthesis's
-  register names or merging, and was there before commit 3b68fbb.
-- `make signoff` has not yet been run from a clean checkout; its steps have
-  each been run on their own (runs/06).
+- The top's netlist of commit 9543f82 has not been routed. Its first global
+  route ended 30 gcells over at the centre of the spine, where the south
+  clock taps' feeds run down the middle channel, and on that route the
+  south taps read about 300 ps late; the balance round on the global route
+  then added 8 to 12 delay buffers ahead of every other tap, and setup read
+  -634 ps and hold -195 ps after it. The run was stopped there (runs/07).
+- On commit 3b68fbb with the first version of the ECO (runs/07): setup
+  -31.4 ps at SS on 212 endpoints (the loopback inputs), port skew 47.9 ps
+  against 45.2 ps on 13 registers, 37 slew pins over 320 ps at SS. The
+  whole sign-off run of runs/06 still stands for signoff/pending.
+- `make signoff` from an empty build found two faults, both fixed (the tile's
+  Liberty views were named only if they existed when make started, and the
+  incremental global routes stopped on the leftover congestion). It has not
+  yet run to its end (runs/07).
+- The rtl check on a routed netlist: the fix is proved on the synthesized
+  netlist only.
 - The tile's Liberty views read up to 20 ps better in hold and 59 ps better in
   setup at the broadcast pins than flat timing on a trial clock tree.
 
