@@ -1,7 +1,7 @@
 Register names, an ECO stage, and make signoff from an empty build
 =================================================================
 
-This record covers commits 9543f82 to 4487bcc. They change the top's
+This record covers commits 9543f82 to 6d53541. They change the top's
 synthesis so that sign-off's comparison with the RTL can pair its
 registers, fix two faults that ``make signoff`` found from an empty build,
 and add an ECO stage on the top's routed database. The ECO was run on the
@@ -156,3 +156,40 @@ setup for every hold edit and works to a 4 ps hold margin, and centres the
 port registers' groups (found from the ports through logic: 1,621, as
 sign-off counts them). On the same database its edits take out 215 of 461
 hold buffers on near-critical paths and add 7.
+
+The stage as committed in 4487bcc (extraction in its own session, then the
+edits of bda47fc) was run on the same routed database, with its route and
+the final stage's extraction, and read by the same scratch configuration
+(``--only slack,clocks,electrical``, signoff 1.6d). Its edits: the same 9
+taps, 215 of 461 hold buffers taken out, 7 added, 129 drivers resized. The
+route stopped once on DRT-1231 at the same pin, and ended with no violation
+after 55 minutes, at 25.9 GB.
+
+=========================  ======================  ======================
+sign-off figure            ECO of 38b1a40          ECO of 4487bcc
+=========================  ======================  ======================
+setup at SS                -31.4 ps, 212 endpoints  -27.3 ps, 167 endpoints
+                           (-2.70 ns)              (-1.88 ns)
+hold                       +9.0 ps                 +3.9 ps
+port skew at SS            47.9 ps, 13 registers   47.9 ps, 13 registers
+slew over 320 ps           37 pins at SS, 57 at FF  18 at SS, 59 at FF
+flow's extraction          -11.4 ps, -59.9 ps TNS   -11.4 ps, -26.8 ps TNS
+=========================  ======================  ======================
+
+What is left:
+
+- Setup: the loopback inputs (``lb_data`` into ``u_engine.upd_pilot``).
+  The worst path still carries three hold buffers from the repair before
+  routing, which its hold needs with a 4 ps margin, against an input budget
+  of 490 ps and a capture clock 56 ps earlier than the port reference at
+  SS with derates.
+- Port skew: the 13 registers are output feeder skid registers under the
+  north tap of column 4, whose 3,142 registers spread over 77 ps; a whole
+  tap's delay buffer (25 ps) cannot narrow that, and the middle of its port
+  registers already lay within 9 ps of the target.
+- Slew: 18 pins at SS, the worst the input of an output buffer
+  (``output25743``) and loads of drivers that already have the family's
+  largest drive.
+
+Not run on the ECO's result: the whole sign-off run (DRC, LVS, power, IR
+drop and the function checks), and the project's own checks.

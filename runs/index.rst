@@ -24,4 +24,5 @@ top route trial        3b68fbb  top     GDS (no -arith_tree)  -57.3      -2,393 
 top route 3            3b68fbb  top     sign-off (OPEN)       -50.9      -3,261       -12.5 FF         0         0     83,337 / 56,986        06-top-route.rst
 top ECO trial 1        38b1a40  top     ECO, route, timing    -31.4      -2,704       +9.0 FF          0         0     on 3b68fbb's route     07-top-eco.rst
 top route 4            3180d30  top     global route          -310       -11,845      -69.1 repair              30              58,842 (GRT cells)     07-top-eco.rst
+top ECO trial 2        4487bcc  top     ECO, route, timing    -27.3      -1,881       +3.9             0         0     on 3b68fbb's route     07-top-eco.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

@@ -17,7 +17,7 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-Figures below come from commits 72a506c to 4487bcc, and each row names the
+Figures below come from commits 72a506c to 4487bcc (records up to 6d53541), and each row names the
 run record that gave it. The tile `xpc_tile` gives **SIGNOFF PASS** (26
 checks passed, the rest not applicable) on the layout of commit 6f59f07,
 its GDS as streamed by commit 6e51e0e, and the frozen RTL. The design as a whole is **not signed
@@ -67,10 +67,12 @@ Open:
   south taps read about 300 ps late; the balance round on the global route
   then added 8 to 12 delay buffers ahead of every other tap, and setup read
   -634 ps and hold -195 ps after it. The run was stopped there (runs/07).
-- On commit 3b68fbb with the first version of the ECO (runs/07): setup
-  -31.4 ps at SS on 212 endpoints (the loopback inputs), port skew 47.9 ps
-  against 45.2 ps on 13 registers, 37 slew pins over 320 ps at SS. The
-  whole sign-off run of runs/06 still stands for signoff/pending.
+- On the routed database of commit 3b68fbb with the ECO of commit 4487bcc,
+  read by sign-off's timing checks (runs/07): hold passes (+3.9 ps), setup
+  -27.3 ps at SS on 167 endpoints (the loopback inputs), port skew 47.9 ps
+  against 45.2 ps on 13 registers, 18 slew pins over 320 ps at SS. No whole
+  sign-off run has read an ECO result; the whole run of runs/06 still stands
+  for signoff/pending.
 - `make signoff` from an empty build found two faults, both fixed (the tile's
   Liberty views were named only if they existed when make started, and the
   incremental global routes stopped on the leftover congestion). It has not
@@ -84,8 +86,8 @@ Open:
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +19.5 ps (sign-off); top -50.9 ps on 199 endpoints (sign-off, 3b68fbb) | runs/04, runs/06 |
-| hold | 8 ps uncertainty, SS and FF | tile +5.6 ps at FF (sign-off); top -12.5 ps at FF on 5 endpoints (sign-off, 3b68fbb) | runs/04, runs/06 |
+| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +19.5 ps (sign-off); top -50.9 ps on 199 endpoints (sign-off, 3b68fbb), -27.3 ps on 167 after the ECO of 4487bcc (sign-off timing checks) | runs/04, runs/06, runs/07 |
+| hold | 8 ps uncertainty, SS and FF | tile +5.6 ps at FF (sign-off); top -12.5 ps at FF on 5 endpoints (sign-off, 3b68fbb), +3.9 ps after the ECO of 4487bcc (sign-off timing checks) | runs/04, runs/06, runs/07 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
@@ -96,7 +98,7 @@ Open:
 | layers | tile M1 to M6, top to M7, M8 and M9 power | flow settings checked | scripts/check_floorplan.tcl |
 | SLVT share | at most 25% of cells per level | tile 15.3%, top 5.1% of logic cells after routing | scripts/vt_share.tcl, runs/06 |
 | IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.37% (sign-off) | runs/04, runs/06 |
-| cells | tile 52,000 planned, top 35,000 planned | tile 28,315, top 47,869 after synthesis (at most 52,500) | runs/01, runs/06 |
+| cells | tile 52,000 planned, top 35,000 planned | tile 28,315, top 47,869 after synthesis (3b68fbb), 50,594 (9543f82); at most 52,500 | runs/01, runs/06, runs/07 |
 
 ## Building and testing
 
