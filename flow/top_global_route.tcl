@@ -35,9 +35,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${name}_congestion_design.rpt
 
+# Hold is left to the ECO stage, which repairs it on the extracted route: on
+# the route of runs/08 this stage's hold repair took 45 of its 71 minutes and
+# added 6 buffers, and the ECO then added 126.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${name}_congestion_timing.rpt
