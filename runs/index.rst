@@ -23,9 +23,12 @@ top route 2            068eb50  top     global route          -53.0      -8,542 
 top route trial        3b68fbb  top     GDS (no -arith_tree)  -57.3      -2,393       -5.8 FF          0         0     83,294 / 56,357        06-top-route.rst
 top route 3            3b68fbb  top     sign-off (OPEN)       -50.9      -3,261       -12.5 FF         0         0     83,337 / 56,986        06-top-route.rst
 top ECO trial 1        38b1a40  top     ECO, route, timing    -31.4      -2,704       +9.0 FF          0         0     on 3b68fbb's route     07-top-eco.rst
-top route 4            3180d30  top     global route          -310       -11,845      -69.1 repair              30              58,842 (GRT cells)     07-top-eco.rst
+top route 4            3180d30  top     global route          -310       -11,845      -69.1 repair     30              58,842 (GRT cells)     07-top-eco.rst
 top ECO trial 2        4487bcc  top     ECO, route, timing    -27.3      -1,881       +3.9             0         0     on 3b68fbb's route     07-top-eco.rst
 tile route 2           66d4e69  tile    sign-off (PASS)       +19.5      0            +5.6 FF          0         0     5,039 / 38,965         08-top-route-new-netlist.rst
 top route 5            66d4e69  top     detailed route        -163.9     -26,461      -14.8 FF         19        0     83,984 / 60,094        08-top-route-new-netlist.rst
-top route 5 ECO         66d4e69  top     ECO, GDS, timing      -158.5     -4,784       +2.0             19        0     83,995 / 60,192        08-top-route-new-netlist.rst
+top route 5 ECO        66d4e69  top     ECO, GDS, timing      -158.5     -4,784       +2.0             19        0     83,995 / 60,192        08-top-route-new-netlist.rst
+tile route 3           9afce7a  tile    sign-off (PASS)       +19.5      0            +5.6 FF          0         0     5,039 / 38,965         09-make-signoff.rst
+top route 6            9afce7a  top     detailed route        -157.9     -5,655       -22.7 FF         0         0     83,886 / 58,728        09-make-signoff.rst
+top route 6 sign-off   9afce7a  top     sign-off (FAIL)       -93.2      -9,080       -9.1 FF          0         0     83,928 / 58,882        09-make-signoff.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================
