@@ -220,6 +220,16 @@ OR tree across the columns, and two of its wires cost over 200 ps each.
 The next paths are the same tree from tile 7 (-89.2 and -82.6 ps) and
 ``smp_in_valid`` into the input feeder (-82.2 ps).
 
+With signoff/pending carrying this run's figures, a second run on the same
+database, ``signoff run signoff/xpc_top.toml --record -j 14`` (28
+minutes), gave the same figures to the digit and ended::
+
+   SIGNOFF OPEN xpc_top (not signed off): 26 passed; open: rtl, slack,
+   electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+and wrote the top's figures to runs/signoff.csv (setup -93.2 ps, hold
+-9.1 ps, 184.2 mW, 956,879 um of wire, 50,594 synthesized cells).
+
 Project checks
 --------------
 

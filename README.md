@@ -32,7 +32,10 @@ files of commit 9afce7a, built both levels to GDS and their views, ran
   open: electrical), each miss listed in signoff/pending with its figure:
   setup -93.2 ps at SS on 214 endpoints (-9.08 ns), output setup -25.5 ps
   on 4, hold -9.1 ps at FF on 7, 71 slew pins at SS, and the rtl check (27
-  registers behind one register that synthesis left unnamed).
+  registers behind one register that synthesis left unnamed). Run again
+  on the same database with those rows and `--record`, it ends **SIGNOFF
+  OPEN** (26 passed; open: rtl, slack, electrical), and runs/signoff.csv
+  holds its figures.
 - The project's checks in the same run: scan shift through every chain of
   both levels, four-state reset, skew across the hierarchy (48.3 ps at SS),
   SLVT share (tile 15.3%, top 6.9%) and the tile's utilization pass; flat
