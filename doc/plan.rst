@@ -365,6 +365,16 @@ gets 1.0% and the top 2.0%, since their drops add.
 
 SLVT cells are at most 25% of each level's cells. LVT is the main flavour.
 
+The top's long nets are buffered by length as well as by slew. The resizer
+puts its shortest useful repeater spacing at 151 um, on the wire resistance and
+capacitance that it assumes for an unrouted net. The extracted wires carry
+about 23% more capacitance per micron than that assumption (coupling), and M3,
+where most of the feeder strip's long wires run, has about 12% more
+resistance. Since the spacing goes as the inverse square root of the wire's RC
+product, the top's repair keeps every wire under 130 um, and keeps its slews
+20% under the 320 ps limit so that the detailed route's longer paths stay
+under it.
+
 Floorplan
 ~~~~~~~~~
 

@@ -114,10 +114,18 @@ $(TOP_STAMPS)/3_1_gplace.stamp: $(TOP_STAMPS)/2_3_pdn.stamp FORCE
 	  $(OPENROAD) flow/top_gplace.tcl)
 
 # DETAILED PLACEMENT AND REPAIR
+# Electrical repair at the top puts a repeater at least every TOP_MAX_WIRE um
+# and keeps TOP_SLEW_MARGIN percent below the slew limit. The resizer finds
+# its shortest useful spacing at 151 um on the average wire (RSZ-0065). The
+# extracted wires of runs/09 carry 23% more capacitance than that estimate,
+# and the spacing scales with the inverse root of RC, so 130 um.
+TOP_MAX_WIRE ?= 130
+TOP_SLEW_MARGIN ?= 20
+TOP_REPAIR := MAX_WIRE_UM=$(TOP_MAX_WIRE) SLEW_MARGIN=$(TOP_SLEW_MARGIN)
 $(TOP_STAMPS)/3_2_place.stamp: $(TOP_STAMPS)/3_1_gplace.stamp FORCE
 	$(call run_stage,3_2_place,$(TOP),$(TOP)/3_1_gplace.odb $(TOP_VIEWS) flow/top_dplace.tcl $(FLOW_COMMON) $(TOP_SDC),\
 	  $(TOP)/3_2_place.odb,\
-	  env $(TOP_STA) IN_DB=$(TOP)/3_1_gplace.odb OUT_DB=$(TOP)/3_2_place.odb \
+	  env $(TOP_STA) $(TOP_REPAIR) IN_DB=$(TOP)/3_1_gplace.odb OUT_DB=$(TOP)/3_2_place.odb \
 	  $(OPENROAD) flow/top_dplace.tcl)
 
 # TIMING AT SS
@@ -197,7 +205,7 @@ $(TOP_STAMPS)/4_2_balance.stamp: $(TOP_STAMPS)/4_1_cts.stamp FORCE
 $(TOP_STAMPS)/5_1_grt.stamp: $(TOP_STAMPS)/4_2_balance.stamp FORCE
 	$(call run_stage,5_1_grt,$(TOP),$(TOP)/4_2_balance.odb $(TOP_VIEWS) flow/top_global_route.tcl flow/top_taps.tcl $(FLOW_COMMON) $(TOP_SDC),\
 	  $(TOP)/5_1_grt.odb,\
-	  env $(TOP_BUILT) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" SRAM_CLOCK_LEAD_PS=$(TOP_SRAM_CLOCK_LEAD) \
+	  env $(TOP_BUILT) $(TOP_REPAIR) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" SRAM_CLOCK_LEAD_PS=$(TOP_SRAM_CLOCK_LEAD) \
 	  IN_DB=$(TOP)/4_2_balance.odb OUT_DB=$(TOP)/5_1_grt.odb $(OPENROAD) flow/top_global_route.tcl)
 
 # FILL AND DETAILED ROUTE

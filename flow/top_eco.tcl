@@ -14,6 +14,13 @@ set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(SPEF_FILE)
 }
+
+# The port budgets are taken at the register nearest the mean clock
+# arrival, and that register is chosen when the SDC is read. Read before the
+# SPEF, it was chosen without the routed wires and read the input feeder's
+# paths 28 ps better than sign-off (runs/09), so the SDC is read again here
+# and once more after the tap balance.
+read_constraints
 report_corners ${name}_before
 report_clock_arrivals $reports/${name}_before_clock.txt
 
@@ -206,6 +213,7 @@ dict for {group mean} [tap_groups] {
 }
 close $handle
 report_clock_arrivals $reports/${name}_balanced_clock.txt
+read_constraints
 
 # HOLD BUFFERS THAT SETUP CANNOT AFFORD
 # Hold repair before routing saw the port registers of the feeder strip

@@ -30,7 +30,7 @@ file delete $reports/${name}_taps.txt
 tap_groups_report $reports/${name}_taps.txt
 
 # REPAIR
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${name}_congestion_design.rpt

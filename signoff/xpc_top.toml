@@ -30,3 +30,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and scan_en only shifts them"
+
+# Every entry of the reciprocal seed table, floor(2^21 / (65 + 2i)), lies
+# between 16,513 and 32,263, so bit 14 of the seed register is always set once
+# loaded and synthesis ties it to 1. The loopback receiver's state register is
+# recoded one-hot by synthesis, which names two of its new flops only by number.
+[[retimed]]
+registers = ["u_engine.u_invert.seed_q[14]", "u_lb_rx.state_q*"]
+reason = "synthesis ties the seed's top bit to 1 and recodes the loopback receiver's state machine one-hot"
