@@ -31,4 +31,6 @@ top route 5 ECO        66d4e69  top     ECO, GDS, timing      -158.5     -4,784 
 tile route 3           9afce7a  tile    sign-off (PASS)       +19.5      0            +5.6 FF          0         0     5,039 / 38,965         09-make-signoff.rst
 top route 6            9afce7a  top     detailed route        -157.9     -5,655       -22.7 FF         0         0     83,886 / 58,728        09-make-signoff.rst
 top route 6 sign-off   9afce7a  top     sign-off (FAIL)       -93.2      -9,080       -9.1 FF          0         0     83,928 / 58,882        09-make-signoff.rst
+top route 7            3eebe0f  top     global route          -144.7     -1,717       -29.2 FF         0 first         61,523 (GRT cells)     10-repeaters-by-length.rst
+top route 7 sign-off   3eebe0f  top     sign-off (FAIL)       -38.5      -265         -8.1 FF          0         0     84,707 / 61,756        10-repeaters-by-length.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

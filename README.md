@@ -8,7 +8,7 @@ top level (`xpc_top`) turns coupler loopback measurements into new taps and
 writes them into the bank that the current TDD direction is not using. A
 256-bit beam-weight bus crosses the block through two pipeline stages.
 
-![xpc_top after routing, make signoff of runs/09](runs/img/top-route-09.png)
+![xpc_top after routing, runs/10](runs/img/top-route-10.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -17,30 +17,31 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-Figures below come from commits 72a506c to 9afce7a (records up to the
-commit that adds runs/09), and each row names the run record that gave it.
-The latest: one `make -j2 signoff THREADS=8` run, whose stages read the
-files of commit 9afce7a, built both levels to GDS and their views, ran
-`signoff run` on the tile and on the top, and ran the project's checks
-(runs/09-make-signoff.rst).
+Figures below come from commits 72a506c to 3eebe0f (records up to the
+commit that adds runs/10), and each row names the run record that gave it.
+The latest: the top rebuilt from detailed placement on the files of
+commit 3eebe0f, which puts repeaters on the top's long nets by length and
+times the ECO stage's port paths on the routed wires, then one `make -j2
+signoff` run on that build, with the tile's sign-off step made beside the
+build on the same files (runs/10-repeaters-by-length.rst).
 
 - The tile `xpc_tile` gives **SIGNOFF PASS** (27 checks passed, the rest
-  not applicable) in that run, as on its first layout (commit 6f59f07,
-  runs/04) and its rebuild from an empty folder (runs/08).
-- The design as a whole is **not signed off**. The top's whole sign-off run
-  ends **SIGNOFF FAIL** (26 checks passed; failed: rtl, slack, record;
-  open: electrical), each miss listed in signoff/pending with its figure:
-  setup -93.2 ps at SS on 214 endpoints (-9.08 ns), output setup -25.5 ps
-  on 4, hold -9.1 ps at FF on 7, 71 slew pins at SS, and the rtl check (27
-  registers behind one register that synthesis left unnamed). Run again
-  on the same database with those rows and `--record`, it ends **SIGNOFF
-  OPEN** (26 passed; open: rtl, slack, electrical), and runs/signoff.csv
-  holds its figures.
-- The project's checks in the same run: scan shift through every chain of
-  both levels, four-state reset, skew across the hierarchy (48.3 ps at SS),
-  SLVT share (tile 15.3%, top 6.9%) and the tile's utilization pass; flat
-  timing fails (setup -114.7 ps at SS on 625 endpoints, hold -9.1 ps at
-  FF on 7).
+  not applicable), as in runs/04, runs/08 and runs/09.
+- The design as a whole is **not signed off**. The top's sign-off run
+  misses setup by 38.5 ps at SS on 37 endpoints (-0.26 ns; -93.2 ps and
+  -9.08 ns in runs/09), output setup by 4.4 ps on one `scan_out` port,
+  hold by 8.1 ps at FF on 8 endpoints, and the slew limit on 8 pins (71
+  before). Each miss is listed in signoff/pending with its figure. The rtl
+  check now passes.
+- The top's run ends **SIGNOFF FAIL** (27 passed; failed: record; open:
+  slack, electrical): runs/signoff.csv still holds the figures of runs/09,
+  and no run with `--record` was made on this build.
+- The project's checks of the same make run: scan shift through every
+  chain of both levels, four-state reset and tile utilization pass; flat
+  timing fails (setup -67.1 ps at SS on 202 endpoints, -3.04 ns; hold
+  -8.1 ps at FF on 8). Skew across the hierarchy (61.6 ps at SS) and
+  SLVT share (tile 15.3%, top 7.6%) pass. make signoff ends `signoff:
+  failed: xpc_top flat-timing`.
 
 **RTL freeze** is declared on the RTL of commit 47cc001, unchanged since.
 The outlines at freeze are the tile's 61.344 x 117.72 um (58% of the scan
@@ -79,50 +80,50 @@ Closed:
   took 4 hours 10 minutes, and from an empty build the tile's stages add
   about 45 minutes (runs/08, runs/09).
 - Streamed GDS carry no time stamps, so a rebuild gives the same file.
+- The rtl check passes on the routed top (runs/10): synthesis ties the
+  seed register's top bit to 1 and recodes the loopback receiver's state
+  machine one-hot, both listed as `[[retimed]]` in signoff/xpc_top.toml.
+- Repeaters by length on the top's long nets and the ECO on the routed port
+  reference: sign-off setup from -9.08 ns to -0.26 ns, slew pins from 71
+  to 8 (runs/10).
 
 Open:
 
-- Top setup at SS: the tiles' outputs into the output feeder through an OR
-  tree across the columns, whose repair buffers drive wires of over 200 ps
-  each, and `smp_in_valid` into the input feeder's registers, whose port
-  reference (the registers' mean arrival in the SDC) the flow's reports
-  read 28 ps apart before and after the ECO stage (runs/09). Output setup
-  on four `scan_out` ports.
-- Top hold at FF and TT: `lb_valid` into `u_lb_rx.state_q[2]`, 7 endpoints,
-  9.1 ps at most, which the flow's extraction reads as passing.
-- 71 slew pins at SS: inputs of repair buffers at the ends of long wires.
-- The rtl check on the routed netlist: the RTL's
-  `u_engine.u_invert.seed_q[14]` and two registers that the synthesized
-  netlist already leaves unnamed (`_85752_`, `_85753_`) have no partner,
-  and 27 registers' next states differ through them. Synthesis repeats
-  its netlist exactly, with the cell count of runs/07 (50,594), where the
-  check passed on a database made from the synthesized netlist.
-- Flat timing: the tile's Liberty views read the tap broadcast into the
-  tiles 166 ps better than flat timing does, so the top is built against
-  an optimistic view there (setup -114.7 ps flat against -93.2 ps at the
-  top).
-- The ECO stage and the final report source the SDC before they read the
-  SPEF, so their port budgets count from a reference pin chosen without
-  the routed wires: the flow read the routed top at -5.65 ns of setup TNS,
-  and at -8.97 ns with the SDC sourced again after the SPEF in a scratch
-  run (runs/09). Not yet changed in the flow.
+- Top setup at SS, -38.5 ps on 37 endpoints: the tiles' outputs into the
+  output feeder through an OR tree across the columns, which the ECO
+  stage's sizing cannot shorten further (runs/10). Output setup on one
+  `scan_out` port (-4.4 ps).
+- Top hold at FF, -8.1 ps on 8 endpoints: the engine's broadcast buffer
+  into the `tap_data` registers.
+- 8 slew pins at SS, at the far ends of wires from repeaters that the
+  global route stage's length repair added, after which the incremental
+  global route warned of congestion (GRT-0115); the length repair does
+  not see the route that follows it (runs/10).
+- Flat timing, -67.1 ps at SS: the tile's Liberty views read the tap
+  broadcast into the tiles 35.4 ps better than flat timing does (166 ps in
+  runs/09, before the length repair split a 550 ps wire).
+- The final stage's report (flow/finish.tcl, shared with the tile) still
+  sources the SDC before the SPEF, so its port figures differ from
+  sign-off's; the ECO stage reads the SDC again after the SPEF.
+- The ECO route's first attempt stops on DRT-1231 at a scan-enable pin in
+  each of the last two builds, which costs about 15 minutes.
 
 ## Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +19.5 ps (sign-off); top -93.2 ps on 214 endpoints, -9.08 ns (sign-off in make signoff, 9afce7a); flat timing -114.7 ps on 625 | runs/04, runs/09 |
-| hold | 8 ps uncertainty, SS and FF | tile +5.6 ps at FF (sign-off); top -9.1 ps at FF on 7 endpoints, -3.7 ps at TT on 1 (sign-off in make signoff, 9afce7a) | runs/04, runs/09 |
+| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +19.5 ps (sign-off); top -38.5 ps on 37 endpoints, -0.26 ns (sign-off in make signoff, 3eebe0f) | runs/04, runs/10 |
+| hold | 8 ps uncertainty, SS and FF | tile +5.6 ps at FF (sign-off); top -8.1 ps at FF on 8 endpoints, TT passes (sign-off in make signoff, 3eebe0f) | runs/04, runs/10 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
-| clock skew | 100 ps across the hierarchy | 48.3 ps at SS on timed paths across both levels, routed and extracted (insertion 509.0 to 660.6 ps); sign-off's port skew passes | scripts/clock_skew.tcl, runs/09 |
+| clock skew | 100 ps across the hierarchy | 61.6 ps at SS on timed paths across both levels, routed and extracted (insertion 502.8 to 663.6 ps); sign-off's port skew passes | scripts/clock_skew.tcl, runs/10 |
 | floorplan | 2:1, samples south, loopback north, bus west to east | 524.88 x 262.44 um, pin sides checked | scripts/check_floorplan.tcl |
 | tile utilization | 58% at start | 58.0% (61.344 x 117.72 um) | scripts/check_floorplan.tcl, scripts/tile_utilization.tcl |
 | plain channels | at most 12 um | 2.59 um between tiles, 11.23 um in the middle | flow/top_floorplan.tcl report |
 | layers | tile M1 to M6, top to M7, M8 and M9 power | flow settings checked | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells per level | tile 15.3%, top 6.9% of logic cells after routing | scripts/vt_share.tcl, runs/09 |
-| IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.37% (sign-off) | runs/04, runs/06 |
+| SLVT share | at most 25% of cells per level | tile 15.3%, top 7.6% of logic cells after routing | scripts/vt_share.tcl, runs/10 |
+| IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.37% on VDD, 0.46% on VSS (sign-off) | runs/04, runs/10 |
 | cells | tile 52,000 planned, top 35,000 planned | tile 28,315, top 47,869 after synthesis (3b68fbb), 50,594 (9543f82); at most 52,500 | runs/01, runs/06, runs/07 |
 
 ## Building and testing
