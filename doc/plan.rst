@@ -390,6 +390,12 @@ feeder strip, the tile row, the spine and the SRAM band.
   which is the only layer on which it crosses a tile.
 - SRAMs stand upright in facing pairs with their pins toward a 12 um channel,
   the capture pairs next to the centre.
+- The top's logic lies either in the feeder strip or north of the tile row,
+  never in between. Before global placement spreads the cells, each is given
+  the side of the tile row that most of its nearest fixed pins are on (ports,
+  tile pins and SRAM pins), and the middle channel is closed until the cells
+  have spread. A cell placed on the wrong side stays there, since the tiles
+  keep it from crossing, and every net to it then crosses the tile row.
 - Power straps are M8 and M9 at the top, reaching the tiles' M6 supply pins
   through M7. The tiles use M1 rails with M5 and M6 straps.
 - The top clock tree is a balanced binary trunk of buffers along the middle of

@@ -24,6 +24,8 @@ handoff: tile-gds tile-abstract top-gds top-abstract
 # is built; the project's checks run beside the top's sign-off run.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 6
+# Extra arguments of each level's run, such as --record
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := scan-sim-tile scan-sim-top reset-sim flat-timing hier-skew vt-share tile-util
 SIGNOFF_LEVELS := xpc_tile xpc_top
 SIGNOFF_STEPS := $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS)
@@ -35,7 +37,7 @@ $(addprefix signoff-step-,$(SIGNOFF_CHECKS)): handoff
 
 $(addprefix signoff-step-,$(SIGNOFF_LEVELS)): signoff-step-%:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/$*.passed
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$* \
 	  > $(SIGNOFF_OUT)/$*.log 2>&1 && touch $(SIGNOFF_OUT)/$*.passed; \
 	  tail -n 30 $(SIGNOFF_OUT)/$*.log
 

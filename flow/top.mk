@@ -45,6 +45,9 @@ TOP_ADDER_MAP ?= $(TILE_ADDER_MAP)
 TOP_ABC_TARGET ?= 700
 TOP_SYNTH_ARGS ?= -arith_tree
 TOP_DENSITY ?= 0.65
+# Nets with more pins than this give no side to the cells on them at the
+# start of global placement (clock, reset, scan enable and the wide enables).
+TOP_SIDE_FANOUT ?= 40
 # Register arrays are mapped to flops ahead of synth, and each SRAM wrapper
 # keeps its own request registers, so that the sign-off comparison with the
 # RTL can pair every register by name (runs/07).
@@ -110,7 +113,7 @@ $(TOP_STAMPS)/2_3_pdn.stamp: $(TOP_STAMPS)/2_2_floorplan.stamp FORCE
 $(TOP_STAMPS)/3_1_gplace.stamp: $(TOP_STAMPS)/2_3_pdn.stamp FORCE
 	$(call run_stage,3_1_gplace,$(TOP),$(TOP)/2_3_pdn.odb $(TOP_VIEWS) flow/top_gplace.tcl $(FLOW_COMMON) $(TOP_SDC),\
 	  $(TOP)/3_1_gplace.odb,\
-	  env $(TOP_STA) DENSITY=$(TOP_DENSITY) IN_DB=$(TOP)/2_3_pdn.odb OUT_DB=$(TOP)/3_1_gplace.odb \
+	  env $(TOP_STA) DENSITY=$(TOP_DENSITY) SIDE_FANOUT_LIMIT=$(TOP_SIDE_FANOUT) IN_DB=$(TOP)/2_3_pdn.odb OUT_DB=$(TOP)/3_1_gplace.odb \
 	  $(OPENROAD) flow/top_gplace.tcl)
 
 # DETAILED PLACEMENT AND REPAIR
@@ -222,6 +225,8 @@ TOP_TAP_STEP ?= 25
 TOP_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 TOP_ECO_HOLD_MARGIN ?= 4
 TOP_ECO_SETUP_GUARD ?= 50
+TOP_ECO_WIRE_SLEW ?= 250
+TOP_WIRE_BUFFER ?= BUFx12f_ASAP7_75t_L
 $(TOP_STAMPS)/5_3_extract.stamp: $(TOP_STAMPS)/5_2_route.stamp FORCE
 	$(call run_stage,5_3_extract,$(TOP),$(TOP)/5_2_route.odb $(TOP_VIEWS) flow/extract.tcl $(FLOW_COMMON) $(TOP_SDC),\
 	  $(TOP)/5_3_extract.spef,\
@@ -232,6 +237,7 @@ $(TOP_STAMPS)/5_3_eco.stamp: $(TOP_STAMPS)/5_3_extract.stamp FORCE
 	  $(TOP)/5_3_eco.odb,\
 	  env $(TOP_BUILT) SPEF_FILE=$(TOP)/5_3_extract.spef SRAM_CLOCK_LEAD_PS=$(TOP_SRAM_CLOCK_LEAD) TAP_STEP_PS=$(TOP_TAP_STEP) HOLD_CELL=$(TOP_HOLD_CELL) \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) \
+	  ECO_WIRE_SLEW_PS=$(TOP_ECO_WIRE_SLEW) WIRE_BUFFER=$(TOP_WIRE_BUFFER) \
 	  IN_DB=$(TOP)/5_2_route.odb OUT_DB=$(TOP)/5_3_eco.odb $(OPENROAD) flow/top_eco.tcl)
 
 $(TOP_STAMPS)/5_4_eco_route.stamp: $(TOP_STAMPS)/5_3_eco.stamp FORCE

@@ -411,6 +411,101 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "resized $resized drivers for slew"
 
+# LONG ROUTED WIRES
+# The length repair spaces repeaters on the placement's Steiner trees, and
+# the router can still take such a net round a tile on M2 and M3. In runs/10
+# a 117 um net took a 255 um route and reached its loads with 536 ps of slew,
+# which no drive strength mends. Each load whose extracted slew is over
+# ECO_WIRE_SLEW_PS gets a repeater halfway from the driver. Nets that it
+# splits have no parasitics until they are routed, so this runs last.
+proc pin_xy {term} {
+  lassign [$term getAvgXY] found x y
+  if {!$found} {
+    lassign [[$term getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc in_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set wire_slew $::env(ECO_WIRE_SLEW_PS)
+set wire_buffer $::env(WIRE_BUFFER)
+set far_loads [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $wire_slew} {
+    continue
+  }
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  dict lappend far_loads [[$term getNet] getName] [get_full_name $pin]
+}
+set split 0
+set inside 0
+dict for {net_name pin_names} $far_loads {
+  set net [$block findNet $net_name]
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [pin_xy $driver] x0 y0
+  set xs {}
+  set ys {}
+  foreach pin_name $pin_names {
+    lassign [pin_xy [sta::sta_to_db_pin [get_pins $pin_name]]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x1 [expr {[tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0}]
+  set y1 [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  # Halfway inside a tile or an SRAM, the legalizer would move the repeater
+  # to the macro's edge, up to 60 um away, so such a net is only reported.
+  if {[in_macro $x $y]} {
+    puts [format "wire: %s left, its midpoint %.1f %.1f is inside a macro" $net_name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr inside
+    continue
+  }
+  set buffer eco_wire_$split
+  insert_buffer -buffer_cell $wire_buffer -load_pins $pin_names \
+    -buffer_name $buffer -net_name ${buffer}_net \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set new_net [[sta::sta_to_db_pin [get_pins [lindex $pin_names 0]]] getNet]
+  lappend touched $net_name [$new_net getName]
+  dict set free [[net_driver $new_net] getName] 1
+  puts [format "wire: %s %d loads, repeater at %.1f %.1f" $net_name [llength $pin_names] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  incr split
+}
+puts "split $split long routed wires, left $inside with a midpoint inside a macro"
+
 # LEGAL PLACEMENT AND ROUTE
 # Only the new cells move: the others are locked while the placer works.
 set moved {}
