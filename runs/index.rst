@@ -33,4 +33,7 @@ top route 6            9afce7a  top     detailed route        -157.9     -5,655 
 top route 6 sign-off   9afce7a  top     sign-off (FAIL)       -93.2      -9,080       -9.1 FF          0         0     83,928 / 58,882        09-make-signoff.rst
 top route 7            3eebe0f  top     global route          -144.7     -1,717       -29.2 FF         0 first         61,523 (GRT cells)     10-repeaters-by-length.rst
 top route 7 sign-off   3eebe0f  top     sign-off (FAIL)       -38.5      -265         -8.1 FF          0         0     84,707 / 61,756        10-repeaters-by-length.rst
+top placement 6        1170f34  top     detailed placement    -41.4      -375         ideal clocks                     placement by side      11-placement-by-side.rst
+top route 8            1170f34  top     global route          -160.4     -3,433       -116.4 FF        0 first         84,650 / 73,978        11-placement-by-side.rst
+top ECO trial 3        1170f34  top     ECO, route, timing    -22.9      -205         -8.5 FF          0         0     on 3eebe0f's route     11-placement-by-side.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

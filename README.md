@@ -19,11 +19,24 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 Figures below come from commits 72a506c to 3eebe0f (records up to the
 commit that adds runs/10), and each row names the run record that gave it.
-The latest: the top rebuilt from detailed placement on the files of
+The last sign-off: the top rebuilt from detailed placement on the files of
 commit 3eebe0f, which puts repeaters on the top's long nets by length and
 times the ECO stage's port paths on the routed wires, then one `make -j2
 signoff` run on that build, with the tile's sign-off step made beside the
 build on the same files (runs/10-repeaters-by-length.rst).
+
+Since then (runs/11-placement-by-side.rst, commit 1170f34): the top's global
+placement gives every cell its side of the tile row before the cells spread,
+and closes the middle channel while they do. The top was rebuilt from global
+placement on those files and stopped after the global route stage: the tap
+broadcast into the tiles now has +107.8 ps there (it failed flat timing by
+67.1 ps in runs/10), but the stage ends at -160.4 ps (-3.43 ns) on the
+beam-weight bus's first stage, against -144.7 ps in runs/10, so detailed
+routing was not started. The ECO stage now splits long routed wires; tried
+on the routed database of runs/10 and read by `signoff run` with only the
+timing and electrical checks, it gave setup -22.9 ps on 36 endpoints and 3
+slew pins, against -38.5 ps and 8 pins. That trial is not a make signoff
+run, and the figures below and in signoff/pending remain those of runs/10.
 
 - The tile `xpc_tile` gives **SIGNOFF PASS** (27 checks passed, the rest
   not applicable), as in runs/04, runs/08 and runs/09.
@@ -86,13 +99,25 @@ Closed:
 - Repeaters by length on the top's long nets and the ECO on the routed port
   reference: sign-off setup from -9.08 ns to -0.26 ns, slew pins from 71
   to 8 (runs/10).
+- Placement by side of the tile row: every tap broadcast register and
+  broadcast cell lies in the spine and every feeder cell in the feeder strip
+  after global placement (134 tap registers were in the strip before), on
+  build 1170f34 (runs/11).
 
 Open:
 
 - Top setup at SS, -38.5 ps on 37 endpoints: the tiles' outputs into the
   output feeder through an OR tree across the columns, which the ECO
   stage's sizing cannot shorten further (runs/10). Output setup on one
-  `scan_out` port (-4.4 ps).
+  `scan_out` port (-4.4 ps). On the build with placement by side the
+  collection register still misses at the global route (-78.7 ps on 6), since
+  the OR tree's second level joins tiles 0 to 3 with the output of tiles 4
+  to 7 wherever it is placed (runs/11).
+- The beam-weight bus's first stage is the worst path at the global route
+  in runs/10 and runs/11 (-160.4 ps, slews up to 808 ps): its middle
+  registers sit 330 um or more from the west ports, and the bus crosses the
+  spine's congested middle. The build of runs/11 is kept at the global
+  route stage and was not routed.
 - Top hold at FF, -8.1 ps on 8 endpoints: the engine's broadcast buffer
   into the `tap_data` registers.
 - 8 slew pins at SS, at the far ends of wires from repeaters that the
