@@ -300,42 +300,6 @@ foreach inst [$block getInsts] {
 puts "setup repair changed $sized cells"
 report_corners ${name}_setup
 
-# HOLD REPAIR
-# Each endpoint under ECO_HOLD_MARGIN at any corner gets a delay buffer ahead
-# of its pin, in rounds, where its setup slack stays above ECO_SETUP_GUARD.
-set hold_cell [lindex [get_lib_cells $::env(HOLD_CELL)] 0]
-set added 0
-for {set round 0} {$round < 4} {incr round} {
-  set pins {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1] {
-    lappend pins [get_full_name [$path_end pin]]
-  }
-  set count 0
-  foreach pin_name $pins {
-    set pin [get_pins $pin_name]
-    if {[get_property $pin slack_max] < $setup_guard} {
-      continue
-    }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    lassign [$inst getLocation] x y
-    set buffer eco_hold_${round}_$added
-    set upstream [[[sta::sta_to_db_pin $pin] getNet] getName]
-    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin_name] \
-      -buffer_name $buffer -net_name ${buffer}_net \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    # The tool appends a number to the names that it is given.
-    set new_net [[sta::sta_to_db_pin $pin] getNet]
-    lappend touched $upstream [$new_net getName]
-    dict set free [[net_driver $new_net] getName] 1
-    incr added
-    incr count
-  }
-  if {$count == 0} {
-    break
-  }
-}
-puts "added $added hold buffers"
-
 # SLEW
 # No electrical repair runs after detailed routing, and the extracted wires
 # of some high-fanout nets slow their edges past the Liberty limit. The
@@ -417,7 +381,8 @@ puts "resized $resized drivers for slew"
 # a 117 um net took a 255 um route and reached its loads with 536 ps of slew,
 # which no drive strength mends. Each load whose extracted slew is over
 # ECO_WIRE_SLEW_PS gets a repeater halfway from the driver. Nets that it
-# splits have no parasitics until they are routed, so this runs last.
+# splits have no parasitics until they are routed, so it follows the setup
+# sizing and the slew repair.
 proc pin_xy {term} {
   lassign [$term getAvgXY] found x y
   if {!$found} {
@@ -505,6 +470,83 @@ dict for {net_name pin_names} $far_loads {
   incr split
 }
 puts "split $split long routed wires, left $inside with a midpoint inside a macro"
+
+# HOLD REPAIR
+# Each endpoint under ECO_HOLD_MARGIN at any corner gets a delay buffer, in
+# rounds, on the latest input pin of its path whose setup slack is above
+# ECO_SETUP_GUARD. A buffer at the endpoint would slow every path into it,
+# and in the trial on runs/10's route the broadcast buffer registers kept
+# -8.5 ps at FF, because their D pins also end a read path with little setup
+# slack, while the pins on the shift path had plenty. The repeaters of the
+# wire split have no wires until they are routed, which makes their paths
+# read fast, so this runs after the split and errs on the safe side.
+
+# Input pins from the endpoint back to the launching register. They are
+# read from every path before any slack is asked for, since that search
+# leaves the path objects stale.
+proc path_inputs {path_end} {
+  set inputs {}
+  foreach pin [[$path_end path] pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL"} {
+      break
+    }
+    set direction [get_property $pin direction]
+    if {$direction eq "output" && [[[$term getInst] getMaster] isSequential]} {
+      break
+    }
+    if {$direction eq "input"} {
+      lappend inputs [get_full_name $pin]
+    }
+  }
+  return $inputs
+}
+
+set hold_cell [lindex [get_lib_cells $::env(HOLD_CELL)] 0]
+set added 0
+set unplaced [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+    lappend paths [path_inputs $path_end]
+  }
+  set pins {}
+  foreach inputs $paths {
+    set chosen ""
+    foreach pin_name $inputs {
+      if {[get_property [get_pins $pin_name] slack_max] >= $setup_guard} {
+        set chosen $pin_name
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      dict set unplaced [lindex $inputs 0] 1
+    } else {
+      lappend pins $chosen
+    }
+  }
+  set count 0
+  foreach pin_name [lsort -unique $pins] {
+    set pin [get_pins $pin_name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    set buffer eco_hold_${round}_$added
+    set upstream [[[sta::sta_to_db_pin $pin] getNet] getName]
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin_name] \
+      -buffer_name $buffer -net_name ${buffer}_net \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    # The tool appends a number to the names that it is given.
+    set new_net [[sta::sta_to_db_pin $pin] getNet]
+    lappend touched $upstream [$new_net getName]
+    dict set free [[net_driver $new_net] getName] 1
+    incr added
+    incr count
+  }
+  if {$count == 0} {
+    break
+  }
+}
+puts "added $added hold buffers, [dict size $unplaced] endpoints without a pin that setup can afford"
 
 # LEGAL PLACEMENT AND ROUTE
 # Only the new cells move: the others are locked while the placer works.
