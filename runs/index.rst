@@ -36,4 +36,8 @@ top route 7 sign-off   3eebe0f  top     sign-off (FAIL)       -38.5      -265   
 top placement 6        1170f34  top     detailed placement    -41.4      -375         ideal clocks                     placement by side      11-placement-by-side.rst
 top route 8            1170f34  top     global route          -160.4     -3,433       -116.4 FF        0 first         84,650 / 73,978        11-placement-by-side.rst
 top ECO trial 3        1170f34  top     ECO, route, timing    -22.9      -205         -8.5 FF          0         0     on 3eebe0f's route     11-placement-by-side.rst
+top route 8 sign-off   a60d005  top     sign-off (FAIL)       -167.3     -2,499       -14.0 FF         0         0     84,768 / 62,361        12-planned-register-positions.rst
+top placement 7        trial    top     detailed placement    -54.2      -175         ideal clocks                     bus and collection     12-planned-register-positions.rst
+top placement 8        trial    top     detailed placement    -87.0      -341         ideal clocks                     feeders' fan-in        12-planned-register-positions.rst
+top tap balance 8      trial    top     tap balance (GRT)     -3,097     -862,773                      23,985          overflow, stopped      12-planned-register-positions.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

@@ -19,42 +19,45 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 Figures below come from commits 72a506c to 3eebe0f (records up to the
 commit that adds runs/10), and each row names the run record that gave it.
-The last sign-off: the top rebuilt from detailed placement on the files of
+The best sign-off: the top rebuilt from detailed placement on the files of
 commit 3eebe0f, which puts repeaters on the top's long nets by length and
 times the ECO stage's port paths on the routed wires, then one `make -j2
 signoff` run on that build, with the tile's sign-off step made beside the
 build on the same files (runs/10-repeaters-by-length.rst).
 
-Since then (runs/11-placement-by-side.rst, commit 1170f34): the top's global
-placement gives every cell its side of the tile row before the cells spread,
-and closes the middle channel while they do. The top was rebuilt from global
-placement on those files and stopped after the global route stage: the tap
-broadcast into the tiles now has +107.8 ps there (it failed flat timing by
-67.1 ps in runs/10), but the stage ends at -160.4 ps (-3.43 ns) on the
-beam-weight bus's first stage, against -144.7 ps in runs/10, so detailed
-routing was not started. The ECO stage now splits long routed wires; tried
-on the routed database of runs/10 and read by `signoff run` with only the
-timing and electrical checks, it gave setup -22.9 ps on 36 endpoints and 3
-slew pins, against -38.5 ps and 8 pins. That trial is not a make signoff
-run, and the figures below and in signoff/pending remain those of runs/10.
+The best routed top is still that of runs/10, and the table of targets
+gives its figures. Since then the build of runs/11 (placement by side,
+commit 1170f34, which puts every tap broadcast register in the spine) was
+routed and signed off with the ECO of commit a60d005, whose hold buffers
+now go on the latest path pin that setup can afford
+(runs/12-planned-register-positions.rst). That make signoff run, with
+`--record`, is worse than runs/10: setup -167.3 ps at SS on 107 endpoints
+(-2.50 ns), hold -14.0 ps at FF on 11, output setup -2.3 ps, 13 slew pins
+and one capacitance pin; flat timing -178.2 ps. Its misses are the ones
+now listed in signoff/pending and runs/signoff.csv. The cause is the
+collection OR tree's placement: on that build the last OR gate of the worst
+bit lies north of the tile row. Seven trials of planned register positions
+in global placement fixed the collection register and the beam-weight bus
+at placement, but the one that fixed both overflowed the global route in
+the feeder strip's middle, so none of them is in the flow.
 
 - The tile `xpc_tile` gives **SIGNOFF PASS** (27 checks passed, the rest
   not applicable), as in runs/04, runs/08 and runs/09.
-- The design as a whole is **not signed off**. The top's sign-off run
-  misses setup by 38.5 ps at SS on 37 endpoints (-0.26 ns; -93.2 ps and
-  -9.08 ns in runs/09), output setup by 4.4 ps on one `scan_out` port,
-  hold by 8.1 ps at FF on 8 endpoints, and the slew limit on 8 pins (71
-  before). Each miss is listed in signoff/pending with its figure. The rtl
-  check now passes.
-- The top's run ends **SIGNOFF FAIL** (27 passed; failed: record; open:
-  slack, electrical): runs/signoff.csv still holds the figures of runs/09,
-  and no run with `--record` was made on this build.
-- The project's checks of the same make run: scan shift through every
-  chain of both levels, four-state reset and tile utilization pass; flat
-  timing fails (setup -67.1 ps at SS on 202 endpoints, -3.04 ns; hold
-  -8.1 ps at FF on 8). Skew across the hierarchy (61.6 ps at SS) and
-  SLVT share (tile 15.3%, top 7.6%) pass. make signoff ends `signoff:
-  failed: xpc_top flat-timing`.
+- The design as a whole is **not signed off**. The best top sign-off run
+  (runs/10) misses setup by 38.5 ps at SS on 37 endpoints (-0.26 ns),
+  output setup by 4.4 ps on one `scan_out` port, hold by 8.1 ps at FF on 8
+  endpoints, and the slew limit on 8 pins. The latest run (runs/12) misses
+  by more, as above, and each of its misses is listed in signoff/pending
+  with its figure.
+- The top's latest run ends **SIGNOFF FAIL** (27 passed; failed:
+  electrical; open: slack; record written). The capacitance miss (one pin,
+  23.08 fF against 23.04 fF) is not yet in signoff/pending's open items of
+  that run, which is why electrical fails rather than stays open.
+- The project's checks of the latest make run: scan shift through every
+  chain of both levels, four-state reset, skew across the hierarchy (49.4
+  ps at SS), SLVT share (tile 15.3%, top 10.1%) and tile utilization pass;
+  flat timing fails (setup -178.2 ps at SS on 122 endpoints; hold -21.0 ps
+  at FF on 73). make signoff ends `signoff: failed: xpc_top flat-timing`.
 
 **RTL freeze** is declared on the RTL of commit 47cc001, unchanged since.
 The outlines at freeze are the tile's 61.344 x 117.72 um (58% of the scan
@@ -106,32 +109,31 @@ Closed:
 
 Open:
 
-- Top setup at SS, -38.5 ps on 37 endpoints: the tiles' outputs into the
-  output feeder through an OR tree across the columns, which the ECO
-  stage's sizing cannot shorten further (runs/10). Output setup on one
-  `scan_out` port (-4.4 ps). On the build with placement by side the
-  collection register still misses at the global route (-78.7 ps on 6), since
-  the OR tree's second level joins tiles 0 to 3 with the output of tiles 4
-  to 7 wherever it is placed (runs/11).
+- Top setup at SS: -38.5 ps on 37 endpoints in the best run (runs/10),
+  -167.3 ps on 107 in the latest (runs/12), both the tiles' outputs into
+  the output feeder's collection register. Synthesis builds each bit's OR as
+  one gate for tiles 4 to 7 and a five-input gate for tiles 0 to 3 plus that
+  gate, and the placer puts the five-input gate over tiles 0 to 3, or
+  across the tile row. Packing the register with its last gates at the
+  die's centre gave +244.2 ps at placement but overflowed the strip's
+  middle (runs/12). Output setup on one `scan_out` port (-2.3 ps).
 - The beam-weight bus's first stage is the worst path at the global route
-  in runs/10 and runs/11 (-160.4 ps, slews up to 808 ps): its middle
-  registers sit 330 um or more from the west ports, and the bus crosses the
-  spine's congested middle. The build of runs/11 is kept at the global
-  route stage and was not routed.
-- Top hold at FF, -8.1 ps on 8 endpoints: the engine's broadcast buffer
-  into the `tap_data` registers.
-- 8 slew pins at SS, at the far ends of wires from repeaters that the
-  global route stage's length repair added, after which the incremental
-  global route warned of congestion (GRT-0115); the length repair does
-  not see the route that follows it (runs/10).
-- Flat timing, -67.1 ps at SS: the tile's Liberty views read the tap
-  broadcast into the tiles 35.4 ps better than flat timing does (166 ps in
-  runs/09, before the length repair split a 550 ps wire).
+  in runs/10 and runs/11 (-160.4 ps): the quadratic start leaves both bus
+  stages at the die's centre. Packed at the west and east edges beside their
+  ports, the first stage had +414.9 ps at placement in every trial
+  (runs/12); a run with only that change had not reached the global route
+  when this was written.
+- Top hold: -14.0 ps at FF on 11 endpoints in runs/12, an input path from
+  `lb_data` and paths inside the skid buffer (runs/10: -8.1 ps on the
+  broadcast buffer, not among runs/12's misses).
+- Slew (13 pins) and capacitance (one pin) in runs/12, the worst two slew
+  pins on collection nets that cross the tile row (runs/10: 8 slew pins).
+- Flat timing, -178.2 ps at SS in runs/12 (-67.1 ps in runs/10).
 - The final stage's report (flow/finish.tcl, shared with the tile) still
   sources the SDC before the SPEF, so its port figures differ from
   sign-off's; the ECO stage reads the SDC again after the SPEF.
-- The ECO route's first attempt stops on DRT-1231 at a scan-enable pin in
-  each of the last two builds, which costs about 15 minutes.
+- The ECO route's first attempt stopped on DRT-1231 at a scan-enable pin in
+  runs/09 and runs/10, which costs about 15 minutes; in runs/12 it did not.
 
 ## Targets
 
