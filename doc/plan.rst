@@ -396,6 +396,15 @@ feeder strip, the tile row, the spine and the SRAM band.
   tile pins and SRAM pins), and the middle channel is closed until the cells
   have spread. A cell placed on the wrong side stays there, since the tiles
   keep it from crossing, and every net to it then crosses the tile row.
+  After the cells have spread, each cell found on the wrong side or inside
+  the row, the buffers that the timing-driven placement added meanwhile
+  included, is moved back past the row's edge at the mean x of its pins.
+- The beam-weight bus's first stage stands at the west edge of the spine
+  and its second stage at the east edge, each register level with its port,
+  packed before the cells spread and held there. The full cycle between the
+  stages then carries the bus across the die, and each port path is a few
+  microns long. Left to the placer, the first stage sat 230 to 380 um from
+  its input ports (runs/12).
 - Power straps are M8 and M9 at the top, reaching the tiles' M6 supply pins
   through M7. The tiles use M1 rails with M5 and M6 straps.
 - The top clock tree is a balanced binary trunk of buffers along the middle of

@@ -165,7 +165,7 @@ The planned positions are not in the flow, and flow/top_gplace.tcl stays
 as in 1170f34. The beam-weight stages alone look sound (the first stage
 has +414.9 ps in every trial), and a run with only the bus stages planned
 and escaped cells moved back was started after this record was written;
-its result is not in this record. The collection register needs a place
+its result is in runs/13. The collection register needs a place
 that does not crowd the strip's middle: a wider, lower-density block, or
 the five-input gate beside it without the register's whole cone.
 

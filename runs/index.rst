@@ -40,4 +40,5 @@ top route 8 sign-off   a60d005  top     sign-off (FAIL)       -167.3     -2,499 
 top placement 7        trial    top     detailed placement    -54.2      -175         ideal clocks                     bus and collection     12-planned-register-positions.rst
 top placement 8        trial    top     detailed placement    -87.0      -341         ideal clocks                     feeders' fan-in        12-planned-register-positions.rst
 top tap balance 8      trial    top     tap balance (GRT)     -3,097     -862,773                      23,985          overflow, stopped      12-planned-register-positions.rst
+top route 9            trial    top     global route          -55.1      -2,142       -46.0 FF         0 first         84,507 (GRT area)      13-bus-stages-by-plan.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

@@ -39,7 +39,10 @@ collection OR tree's placement: on that build the last OR gate of the worst
 bit lies north of the tile row. Seven trials of planned register positions
 in global placement fixed the collection register and the beam-weight bus
 at placement, but the one that fixed both overflowed the global route in
-the feeder strip's middle, so none of them is in the flow.
+the feeder strip's middle. An eighth, with only the bus stages planned and
+escaped cells moved back, reached the global route stage at -55.1 ps
+(-2.14 ns) with no overflow, and is now the flow
+(runs/13-bus-stages-by-plan.rst); it has not been routed in detail.
 
 - The tile `xpc_tile` gives **SIGNOFF PASS** (27 checks passed, the rest
   not applicable), as in runs/04, runs/08 and runs/09.
@@ -117,12 +120,12 @@ Open:
   across the tile row. Packing the register with its last gates at the
   die's centre gave +244.2 ps at placement but overflowed the strip's
   middle (runs/12). Output setup on one `scan_out` port (-2.3 ps).
-- The beam-weight bus's first stage is the worst path at the global route
-  in runs/10 and runs/11 (-160.4 ps): the quadratic start leaves both bus
-  stages at the die's centre. Packed at the west and east edges beside their
-  ports, the first stage had +414.9 ps at placement in every trial
-  (runs/12); a run with only that change had not reached the global route
-  when this was written.
+- The flow now packs both beam-weight stages at the west and east edges
+  and moves cells that escaped across the tile row back to their side
+  (runs/13). At the global route stage that placement gave -55.1 ps
+  (-2.14 ns), against -160.4 ps in runs/11 and -144.7 ps in runs/10, with
+  the bus, the collection register and the tile pins all passing and the
+  engine's inverter worst. It has not been routed in detail or signed off.
 - Top hold: -14.0 ps at FF on 11 endpoints in runs/12, an input path from
   `lb_data` and paths inside the skid buffer (runs/10: -8.1 ps on the
   broadcast buffer, not among runs/12's misses).
