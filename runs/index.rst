@@ -41,4 +41,6 @@ top placement 7        trial    top     detailed placement    -54.2      -175   
 top placement 8        trial    top     detailed placement    -87.0      -341         ideal clocks                     feeders' fan-in        12-planned-register-positions.rst
 top tap balance 8      trial    top     tap balance (GRT)     -3,097     -862,773                      23,985          overflow, stopped      12-planned-register-positions.rst
 top route 9            trial    top     global route          -55.1      -2,142       -46.0 FF         0 first         84,507 (GRT area)      13-bus-stages-by-plan.rst
+top route 9 sign-off   558db12  top     sign-off (FAIL)       -116.1     -2,313       +3.4 FF          0         0     84,547 / 62,479        14-bus-stages-signed-off.rst
+top tap balance 9      trial    top     tap balance (GRT)     -218.0                  -105.7 FF                        paired north taps      14-bus-stages-signed-off.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================
