@@ -393,9 +393,12 @@ feeder strip, the tile row, the spine and the SRAM band.
 - The top's logic lies either in the feeder strip or north of the tile row,
   never in between. Before global placement spreads the cells, each is given
   the side of the tile row that most of its nearest fixed pins are on (ports,
-  tile pins and SRAM pins), and the middle channel is closed until the cells
-  have spread. A cell placed on the wrong side stays there, since the tiles
-  keep it from crossing, and every net to it then crosses the tile row.
+  tile pins and SRAM pins). The registers of the two feeders count as fixed
+  pins in the feeder strip, and those of the engine, the loopback receiver,
+  the control block and the SRAM wrappers as fixed pins north of the row.
+  The middle channel is closed until the cells have spread. A cell placed
+  on the wrong side stays there, since the tiles keep it from crossing, and
+  every net to it then crosses the tile row.
   After the cells have spread, each cell found on the wrong side or inside
   the row, the buffers that the timing-driven placement added meanwhile
   included, is moved back past the row's edge at the mean x of its pins.

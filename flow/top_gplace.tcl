@@ -86,6 +86,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers are also anchors by module, on the side where the plan puts
+# them: the feeders in the feeder strip, and the engine, the loopback
+# receiver, the control registers and the SRAM wrappers north of the tile
+# row. In runs/14, 105 feeder registers were placed north of the row, the
+# skid buffer's fill count among them, and the ready input's path to it
+# crossed the row three times through the middle channel (-116.1 ps at
+# sign-off). With only the feeders anchored, 141 of the engine's registers
+# were placed south of the row.
+foreach inst [$block getInsts] {
+  if {![movable $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match {u_feeder_*.*} $name]} {
+    dict set marks $name S
+  } elseif {[regexp {^(u_engine|u_lb_rx|u_ctrl|u_cap[0-3]|u_cdl[0-3]|u_cul[0-3])\.} $name]} {
+    dict set marks $name N
+  }
+}
+
 # Each cell takes the majority side of its neighbours one level nearer to an
 # anchor. Ties keep the quadratic position.
 proc spread_sides {frontier} {

@@ -43,4 +43,5 @@ top tap balance 8      trial    top     tap balance (GRT)     -3,097     -862,77
 top route 9            trial    top     global route          -55.1      -2,142       -46.0 FF         0 first         84,507 (GRT area)      13-bus-stages-by-plan.rst
 top route 9 sign-off   558db12  top     sign-off (FAIL)       -116.1     -2,313       +3.4 FF          0         0     84,547 / 62,479        14-bus-stages-signed-off.rst
 top tap balance 9      trial    top     tap balance (GRT)     -218.0                  -105.7 FF                        paired north taps      14-bus-stages-signed-off.rst
+top route 10           trial    top     global route          -26.3      -2,958       -22.7 FF         0 first         register anchors       15-register-anchors.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

@@ -8,7 +8,7 @@ top level (`xpc_top`) turns coupler loopback measurements into new taps and
 writes them into the bank that the current TDD direction is not using. A
 256-bit beam-weight bus crosses the block through two pipeline stages.
 
-![xpc_top after routing, runs/10](runs/img/top-route-10.png)
+![xpc_top after routing, runs/14](runs/img/top-route-14.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -17,50 +17,41 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-Figures below come from commits 72a506c to 3eebe0f (records up to the
-commit that adds runs/10), and each row names the run record that gave it.
-The best sign-off: the top rebuilt from detailed placement on the files of
-commit 3eebe0f, which puts repeaters on the top's long nets by length and
-times the ECO stage's port paths on the routed wires, then one `make -j2
-signoff` run on that build, with the tile's sign-off step made beside the
-build on the same files (runs/10-repeaters-by-length.rst).
-
-The best routed top is still that of runs/10, and the table of targets
-gives its figures. Since then the build of runs/11 (placement by side,
-commit 1170f34, which puts every tap broadcast register in the spine) was
-routed and signed off with the ECO of commit a60d005, whose hold buffers
-now go on the latest path pin that setup can afford
-(runs/12-planned-register-positions.rst). That make signoff run, with
-`--record`, is worse than runs/10: setup -167.3 ps at SS on 107 endpoints
-(-2.50 ns), hold -14.0 ps at FF on 11, output setup -2.3 ps, 13 slew pins
-and one capacitance pin; flat timing -178.2 ps. Its misses are the ones
-now listed in signoff/pending and runs/signoff.csv. The cause is the
-collection OR tree's placement: on that build the last OR gate of the worst
-bit lies north of the tile row. Seven trials of planned register positions
-in global placement fixed the collection register and the beam-weight bus
-at placement, but the one that fixed both overflowed the global route in
-the feeder strip's middle. An eighth, with only the bus stages planned and
-escaped cells moved back, reached the global route stage at -55.1 ps
-(-2.14 ns) with no overflow, and is now the flow
-(runs/13-bus-stages-by-plan.rst); it has not been routed in detail.
+Figures below come from commits 72a506c to 558db12, and each row names the
+run record that gave it. The latest sign-off is one `make -j2 signoff` run
+on the flow of commit 558db12 (runs/14-bus-stages-signed-off.rst): the top
+placed with the beam-weight stages at the die's edges (runs/13), routed,
+taken through the ECO and signed off with `--record`. Its databases up to
+the global route were made by a trial build of that placement and copied
+into the build folder, with the stamp of global placement written by hand
+(the record says why that stands). The tile's sign-off step was left as
+it stood, since the tile is unchanged since runs/09.
 
 - The tile `xpc_tile` gives **SIGNOFF PASS** (27 checks passed, the rest
   not applicable), as in runs/04, runs/08 and runs/09.
-- The design as a whole is **not signed off**. The best top sign-off run
-  (runs/10) misses setup by 38.5 ps at SS on 37 endpoints (-0.26 ns),
-  output setup by 4.4 ps on one `scan_out` port, hold by 8.1 ps at FF on 8
-  endpoints, and the slew limit on 8 pins. The latest run (runs/12) misses
-  by more, as above, and each of its misses is listed in signoff/pending
-  with its figure.
-- The top's latest run ends **SIGNOFF FAIL** (27 passed; failed:
-  electrical; open: slack; record written). The capacitance miss (one pin,
-  23.08 fF against 23.04 fF) is not yet in signoff/pending's open items of
-  that run, which is why electrical fails rather than stays open.
-- The project's checks of the latest make run: scan shift through every
-  chain of both levels, four-state reset, skew across the hierarchy (49.4
-  ps at SS), SLVT share (tile 15.3%, top 10.1%) and tile utilization pass;
-  flat timing fails (setup -178.2 ps at SS on 122 endpoints; hold -21.0 ps
-  at FF on 73). make signoff ends `signoff: failed: xpc_top flat-timing`.
+- The design as a whole is **not signed off**. The top's latest run
+  (runs/14) misses only setup at SS: -116.1 ps on 120 endpoints
+  (-2.31 ns), worst the skid buffer's fill count from `smp_out_ready`,
+  whose register was placed north of the tile row, then the pilot table
+  from `lb_data` (-50.1 ps) and the engine's inverter (-39.7 ps). Hold
+  (+3.4 ps at FF), output setup, slew, capacitance, DRC, LVS and IR drop
+  pass. With runs/14's rows in signoff/pending the top's run reads open on
+  slack and passes electrical (checked with `signoff run --only
+  slack,electrical` on the same build).
+- The best worst slack of a routed top is still runs/10's (-38.5 ps on 37
+  endpoints, -0.26 ns), which also missed hold, output setup and slew.
+- The project's checks of runs/14's make run: scan shift through every
+  chain of both levels, four-state reset, skew across the hierarchy (48.3
+  ps at SS), SLVT share (tile 15.3%, top 8.1%) and tile utilization pass;
+  flat timing fails on setup only (-119.1 ps at SS on 142 endpoints), and
+  its hold passes. make signoff ends `signoff: failed: xpc_top
+  flat-timing`.
+- The flow now anchors the feeders' registers in the feeder strip and the
+  engine's, loopback receiver's, control and SRAM wrapper registers north
+  of the tile row before global placement (runs/15). A trial build of it
+  reached the end of the global route stage at -26.3 ps (-2.96 ns), with
+  no overflow and every bus, tile pin and feeder group passing. It has not
+  been routed in detail or signed off.
 
 **RTL freeze** is declared on the RTL of commit 47cc001, unchanged since.
 The outlines at freeze are the tile's 61.344 x 117.72 um (58% of the scan
@@ -109,50 +100,44 @@ Closed:
   broadcast cell lies in the spine and every feeder cell in the feeder strip
   after global placement (134 tap registers were in the strip before), on
   build 1170f34 (runs/11).
+- On the top's latest sign-off (runs/14): hold at every corner in both
+  modes, output setup, slew, capacitance, DRC, LVS and IR drop pass, and
+  flat timing's hold passes.
 
 Open:
 
-- Top setup at SS: -38.5 ps on 37 endpoints in the best run (runs/10),
-  -167.3 ps on 107 in the latest (runs/12), both the tiles' outputs into
-  the output feeder's collection register. Synthesis builds each bit's OR as
-  one gate for tiles 4 to 7 and a five-input gate for tiles 0 to 3 plus that
-  gate, and the placer puts the five-input gate over tiles 0 to 3, or
-  across the tile row. Packing the register with its last gates at the
-  die's centre gave +244.2 ps at placement but overflowed the strip's
-  middle (runs/12). Output setup on one `scan_out` port (-2.3 ps).
-- The flow now packs both beam-weight stages at the west and east edges
-  and moves cells that escaped across the tile row back to their side
-  (runs/13). At the global route stage that placement gave -55.1 ps
-  (-2.14 ns), against -160.4 ps in runs/11 and -144.7 ps in runs/10, with
-  the bus, the collection register and the tile pins all passing and the
-  engine's inverter worst. It has not been routed in detail or signed off.
-- Top hold: -14.0 ps at FF on 11 endpoints in runs/12, an input path from
-  `lb_data` and paths inside the skid buffer (runs/10: -8.1 ps on the
-  broadcast buffer, not among runs/12's misses).
-- Slew (13 pins) and capacitance (one pin) in runs/12, the worst two slew
-  pins on collection nets that cross the tile row (runs/10: 8 slew pins).
-- Flat timing, -178.2 ps at SS in runs/12 (-67.1 ps in runs/10).
+- Top setup at SS: -116.1 ps on 120 endpoints in the latest run (runs/14),
+  -38.5 ps on 37 in the best (runs/10). In runs/14 the misses are the skid
+  buffer's fill count and data from `smp_out_ready` (feeder registers
+  placed north of the tile row, now anchored in the strip by runs/15), the
+  pilot table from `lb_data` within its 490 ps budget, and the engine's
+  inverter, whose paths run between the north taps of two columns and lose
+  about 33 ps to OCV on the clock that they do not share. Giving each pair
+  of columns one tap made the tap balance worse (runs/14).
+- The placement of runs/15 has not been routed or signed off.
+- Flat timing, -119.1 ps at SS in runs/14 (setup only).
 - The final stage's report (flow/finish.tcl, shared with the tile) still
   sources the SDC before the SPEF, so its port figures differ from
   sign-off's; the ECO stage reads the SDC again after the SPEF.
-- The ECO route's first attempt stopped on DRT-1231 at a scan-enable pin in
-  runs/09 and runs/10, which costs about 15 minutes; in runs/12 it did not.
+- The ECO route's first attempt stops on DRT-1231 in some builds (a scan
+  enable pin in runs/09, runs/10 and runs/14), which costs 15 to 25
+  minutes before the second attempt.
 
 ## Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +19.5 ps (sign-off); top -38.5 ps on 37 endpoints, -0.26 ns (sign-off in make signoff, 3eebe0f) | runs/04, runs/10 |
-| hold | 8 ps uncertainty, SS and FF | tile +5.6 ps at FF (sign-off); top -8.1 ps at FF on 8 endpoints, TT passes (sign-off in make signoff, 3eebe0f) | runs/04, runs/10 |
+| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +19.5 ps (sign-off); top -116.1 ps on 120 endpoints, -2.31 ns (sign-off in make signoff, 558db12); best top -38.5 ps on 37 (3eebe0f) | runs/04, runs/14, runs/10 |
+| hold | 8 ps uncertainty, SS and FF | tile +5.6 ps at FF (sign-off); top +3.4 ps at FF, passes in both modes at every corner (sign-off in make signoff, 558db12) | runs/04, runs/14 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
-| clock skew | 100 ps across the hierarchy | 61.6 ps at SS on timed paths across both levels, routed and extracted (insertion 502.8 to 663.6 ps); sign-off's port skew passes | scripts/clock_skew.tcl, runs/10 |
+| clock skew | 100 ps across the hierarchy | 48.3 ps at SS on timed paths across both levels, routed and extracted (insertion 500.2 to 647.5 ps); sign-off's port skew passes | scripts/clock_skew.tcl, runs/14 |
 | floorplan | 2:1, samples south, loopback north, bus west to east | 524.88 x 262.44 um, pin sides checked | scripts/check_floorplan.tcl |
 | tile utilization | 58% at start | 58.0% (61.344 x 117.72 um) | scripts/check_floorplan.tcl, scripts/tile_utilization.tcl |
 | plain channels | at most 12 um | 2.59 um between tiles, 11.23 um in the middle | flow/top_floorplan.tcl report |
 | layers | tile M1 to M6, top to M7, M8 and M9 power | flow settings checked | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells per level | tile 15.3%, top 7.6% of logic cells after routing | scripts/vt_share.tcl, runs/10 |
+| SLVT share | at most 25% of cells per level | tile 15.3%, top 8.1% of logic cells after routing | scripts/vt_share.tcl, runs/14 |
 | IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.37% on VDD, 0.46% on VSS (sign-off) | runs/04, runs/10 |
 | cells | tile 52,000 planned, top 35,000 planned | tile 28,315, top 47,869 after synthesis (3b68fbb), 50,594 (9543f82); at most 52,500 | runs/01, runs/06, runs/07 |
 
