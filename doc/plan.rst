@@ -402,6 +402,8 @@ feeder strip, the tile row, the spine and the SRAM band.
   After the cells have spread, each cell found on the wrong side or inside
   the row, the buffers that the timing-driven placement added meanwhile
   included, is moved back past the row's edge at the mean x of its pins.
+  Last, a cell with at least three quarters of the pins on its nets across
+  the row goes across too.
 - The beam-weight bus's first stage stands at the west edge of the spine
   and its second stage at the east edge, each register level with its port,
   packed before the cells spread and held there. The full cycle between the

@@ -430,5 +430,63 @@ foreach inst $planned {
   $inst setPlacementStatus PLACED
 }
 
+# STRAY CELLS
+# A cell can keep the side that its mark gave it while nearly every pin
+# that it connects to lies across the row. In runs/15 the AOI gate ahead of
+# the skid buffer's fill count register sat in the spine with all but one
+# of its neighbours' pins in the feeder strip, and the path crossed the row
+# twice (-23.6 ps after the ECO's sizing). Each cell with at least three
+# quarters of those pins, and two or more, on the other side goes there at
+# their mean x. A second round takes the cells that the first one freed.
+set strays 0
+foreach round {1 2} {
+  foreach inst [$block getInsts] {
+    if {![movable $inst]} {
+      continue
+    }
+    set south 0
+    set north 0
+    foreach net [side_nets $inst] {
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        lassign [$other getAvgXY] found x y
+        if {!$found} {
+          continue
+        }
+        if {$y < $row_middle} {
+          incr south
+        } else {
+          incr north
+        }
+      }
+      foreach term [$net getBTerms] {
+        if {[[$term getBBox] yMax] < $row_lo} {
+          incr south
+        } else {
+          incr north
+        }
+      }
+    }
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    set width [[$inst getMaster] getWidth]
+    if {$y >= $row_hi && $south >= 2 && $south >= 3 * $north} {
+      set y [expr {$row_lo - $offset - $height}]
+    } elseif {$y + $height <= $row_lo && $north >= 2 && $north >= 3 * $south} {
+      set y [expr {$row_hi + $offset}]
+    } else {
+      continue
+    }
+    set x [expr {min(max([mean_x $inst], [$core xMin]), [$core xMax] - $width)}]
+    $inst setLocation $x $y
+    incr strays
+  }
+}
+set handle [open $reports/3_1_gplace_sides.txt a]
+puts $handle "moved across $strays"
+close $handle
+
 report_stage 3_1_gplace
 write_db $::env(OUT_DB)

@@ -44,4 +44,7 @@ top route 9            trial    top     global route          -55.1      -2,142 
 top route 9 sign-off   558db12  top     sign-off (FAIL)       -116.1     -2,313       +3.4 FF          0         0     84,547 / 62,479        14-bus-stages-signed-off.rst
 top tap balance 9      trial    top     tap balance (GRT)     -218.0                  -105.7 FF                        paired north taps      14-bus-stages-signed-off.rst
 top route 10           trial    top     global route          -26.3      -2,958       -22.7 FF         0 first         register anchors       15-register-anchors.rst
+top route 10 ECO       trial    top     final (flow report)   -10.6      -83          -3.3 FF          0         0     register anchors       15-register-anchors.rst
+top route 10 sign-off  trial    top     partial sign-off      -24.4      -96          +3.8 FF          0               physical and timing    15-register-anchors.rst
+top route 11           trial    top     global route          -24.7      -775         -17.6 FF         0 first         and stray cells        15-register-anchors.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

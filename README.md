@@ -48,10 +48,15 @@ it stood, since the tile is unchanged since runs/09.
   flat-timing`.
 - The flow now anchors the feeders' registers in the feeder strip and the
   engine's, loopback receiver's, control and SRAM wrapper registers north
-  of the tile row before global placement (runs/15). A trial build of it
-  reached the end of the global route stage at -26.3 ps (-2.96 ns), with
-  no overflow and every bus, tile pin and feeder group passing. It has not
-  been routed in detail or signed off.
+  of the tile row before global placement, and then moves cells whose nets
+  lie nearly all across the row (runs/15). A trial build with the anchors
+  alone was routed and taken through the ECO in its own folder, and a
+  partial `signoff run` (timing, electrical and physical checks; no drc,
+  bench, equivalence or project checks) read setup -24.4 ps on 18
+  endpoints (-0.10 ns) and hold +3.8 ps at FF, the smallest miss of any
+  routed top so far. A second trial with the stray cell step reached the
+  global route stage at -24.7 ps (-0.78 ns). Neither is a make signoff
+  run, and the build folder does not hold them.
 
 **RTL freeze** is declared on the RTL of commit 47cc001, unchanged since.
 The outlines at freeze are the tile's 61.344 x 117.72 um (58% of the scan
@@ -114,7 +119,9 @@ Open:
   inverter, whose paths run between the north taps of two columns and lose
   about 33 ps to OCV on the clock that they do not share. Giving each pair
   of columns one tap made the tap balance worse (runs/14).
-- The placement of runs/15 has not been routed or signed off.
+- The flow as committed (register anchors and stray cells) has had no make
+  signoff run; runs/15's figures come from trial builds and a partial
+  sign-off.
 - Flat timing, -119.1 ps at SS in runs/14 (setup only).
 - The final stage's report (flow/finish.tcl, shared with the tile) still
   sources the SDC before the SPEF, so its port figures differ from
