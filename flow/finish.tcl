@@ -18,6 +18,10 @@ write_spef $::env(OUT_SPEF)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OUT_SPEF)
 }
+
+# The port budgets' reference register is chosen when the SDC is read, so
+# the SDC is read again on the extracted wires, as sign-off reads it.
+read_constraints
 report_corners $name
 
 # CLOCK

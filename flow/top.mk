@@ -218,15 +218,24 @@ $(TOP_STAMPS)/5_2_route.stamp: $(TOP_STAMPS)/5_1_grt.stamp FORCE
 	  env $(TOP_ENV) IN_DB=$(TOP)/5_1_grt.odb OUT_DB=$(TOP)/5_2_route.odb $(OPENROAD) flow/detail_route.tcl)
 
 # ECO ON THE ROUTED DATABASE
-# Taps balanced on extracted wires, hold buffers, and drivers resized for
-# slew, with an incremental global route (flow/top_eco.tcl), then the
-# detailed route of the changes (flow/top_eco_route.sh).
+# Taps balanced on extracted wires, setup sizing, clock delay for the last
+# setup misses, hold buffers, and drivers resized for slew, with an
+# incremental global route (flow/top_eco.tcl), then the detailed route of
+# the changes (flow/top_eco_route.sh).
 TOP_TAP_STEP ?= 25
 TOP_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 TOP_ECO_HOLD_MARGIN ?= 4
 TOP_ECO_SETUP_GUARD ?= 50
 TOP_ECO_WIRE_SLEW ?= 250
 TOP_WIRE_BUFFER ?= BUFx12f_ASAP7_75t_L
+# The tap delay buffer took 13.3 to 15.3 ps at FF within the tap chains of
+# runs/15's hold report, before the late derate of a capture clock.
+TOP_SKEW_HOLD_COST ?= 16
+# The project's skew check allows 100 ps between registers on one path, and
+# sign-off 45.2 ps between a port register and the mean. Both are kept with
+# 20 and 15 ps to spare for the wires that the ECO route changes.
+TOP_ECO_SKEW_LIMIT ?= 80
+TOP_PORT_SKEW_ROOM ?= 30
 $(TOP_STAMPS)/5_3_extract.stamp: $(TOP_STAMPS)/5_2_route.stamp FORCE
 	$(call run_stage,5_3_extract,$(TOP),$(TOP)/5_2_route.odb $(TOP_VIEWS) flow/extract.tcl $(FLOW_COMMON) $(TOP_SDC),\
 	  $(TOP)/5_3_extract.spef,\
@@ -238,6 +247,7 @@ $(TOP_STAMPS)/5_3_eco.stamp: $(TOP_STAMPS)/5_3_extract.stamp FORCE
 	  env $(TOP_BUILT) SPEF_FILE=$(TOP)/5_3_extract.spef SRAM_CLOCK_LEAD_PS=$(TOP_SRAM_CLOCK_LEAD) TAP_STEP_PS=$(TOP_TAP_STEP) HOLD_CELL=$(TOP_HOLD_CELL) \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) \
 	  ECO_WIRE_SLEW_PS=$(TOP_ECO_WIRE_SLEW) WIRE_BUFFER=$(TOP_WIRE_BUFFER) \
+	  SKEW_HOLD_COST_PS=$(TOP_SKEW_HOLD_COST) ECO_SKEW_LIMIT_PS=$(TOP_ECO_SKEW_LIMIT) PORT_SKEW_ROOM_PS=$(TOP_PORT_SKEW_ROOM) \
 	  IN_DB=$(TOP)/5_2_route.odb OUT_DB=$(TOP)/5_3_eco.odb $(OPENROAD) flow/top_eco.tcl)
 
 $(TOP_STAMPS)/5_4_eco_route.stamp: $(TOP_STAMPS)/5_3_eco.stamp FORCE

@@ -375,6 +375,129 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "resized $resized drivers for slew"
 
+# USEFUL SKEW
+# Sizing leaves a few registers short of setup whose own paths onward have
+# room. In runs/15 every register below 0 ps after the ECO had 67 ps or more
+# of setup onward and 17 ps or more of hold at FF. Each such register gets a
+# tap delay buffer ahead of its clock pin, one per round, when the paths
+# that it launches keep SETUP_MARGIN after TAP_STEP_PS more, its D pin keeps
+# ECO_HOLD_MARGIN after SKEW_HOLD_COST_PS (the buffer at FF), and its skew
+# to every register that launches into it or that it launches into stays
+# within ECO_SKEW_LIMIT_PS. A port register takes one only while it stays
+# within PORT_SKEW_ROOM_PS of the mean arrival, since sign-off bounds the
+# port registers' skew. SRAM pairs are left out of the skew, as in the
+# project's own skew check.
+
+# A port reads as no instance's pin and is passed over.
+proc sink_arrival {pin} {
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL"} {
+    return ""
+  }
+  set inst [$term getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x128"} {
+    return ""
+  }
+  set offset 0.0
+  if {[dict exists $::offsets $master]} {
+    set offset [dict get $::offsets $master]
+  }
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $other is_clock]} {
+      return [expr {[get_property $other arrival_max_rise] + $offset}]
+    }
+  }
+  return ""
+}
+
+# How far the earliest register on a path into or out of this one is
+# clocked ahead of it. Delay ahead of the clock pin adds to this skew only.
+proc skew_behind {inst_name outputs} {
+  set capture [get_property [get_pins $inst_name/CLK] arrival_max_rise]
+  set low $capture
+  set data {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects [get_pins $inst_name/CLK]] -filter "direction == input"] {
+    if {![get_property $pin is_clock]} {
+      lappend data $pin
+    }
+  }
+  set launches [get_fanin -to $data -flat -startpoints_only -trace_arcs enabled]
+  set captures [get_fanout -from $outputs -flat -endpoints_only -trace_arcs enabled]
+  foreach pin [concat $launches $captures] {
+    set time [sink_arrival $pin]
+    if {$time ne ""} {
+      set low [expr {min($low, $time)}]
+    }
+  }
+  return [expr {$capture - $low}]
+}
+
+set setup_margin $::env(SETUP_MARGIN)
+set skew_cost $::env(SKEW_HOLD_COST_PS)
+set skew_limit $::env(ECO_SKEW_LIMIT_PS)
+set port_room $::env(PORT_SKEW_ROOM_PS)
+set ports [port_registers]
+set mean [register_mean]
+set skewed 0
+for {set round 0} {$round < 3} {incr round} {
+  set pin_names {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend pin_names [get_full_name [$path_end pin]]
+  }
+  set count 0
+  foreach pin_name [lsort -unique $pin_names] {
+    set term [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$term eq "NULL" || [[$term getMTerm] getName] ne "D" || ![is_register [$term getInst]]} {
+      continue
+    }
+    set inst [$term getInst]
+    set inst_name [$inst getName]
+    set outputs [get_pins -of_objects [get_cells -of_objects [get_pins $pin_name]] -filter "direction == output"]
+    set onward 1e6
+    foreach output $outputs {
+      set slack [get_property $output slack_max]
+      if {$slack ne "" && $slack < $onward} {
+        set onward $slack
+      }
+    }
+    set hold [get_property [get_pins $pin_name] slack_min]
+    set arrival [get_property [get_pins $inst_name/CLK] arrival_max_rise]
+    set behind [skew_behind $inst_name $outputs]
+    set verdict skewed
+    if {$onward - $step < $setup_margin} {
+      set verdict "no setup onward"
+    } elseif {$hold - $skew_cost < $hold_margin} {
+      set verdict "no hold"
+    } elseif {$behind + $step > $skew_limit} {
+      set verdict "skew limit"
+    } elseif {[dict exists $ports $inst_name] && $arrival + $step - $mean > $port_room} {
+      set verdict "port register"
+    }
+    puts [format "skew %d: %s setup %.1f onward %.1f hold %.1f behind %.1f, %s" $round $inst_name \
+      [get_property [get_pins $pin_name] slack_max] $onward $hold $behind $verdict]
+    if {$verdict ne "skewed"} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set upstream [$clock getNet]
+    $clock disconnect
+    lassign [$inst getLocation] x y
+    set buffer eco_skew_${round}_$skewed
+    set net [clock_buffer $tap_master $buffer $x $y $upstream]
+    $clock connect $net
+    lappend touched [$upstream getName] [$net getName]
+    dict set free $buffer 1
+    incr skewed
+    incr count
+  }
+  if {$count == 0} {
+    break
+  }
+}
+puts "added $skewed clock delay buffers for setup"
+report_corners ${name}_skew
+
 # LONG ROUTED WIRES
 # The length repair spaces repeaters on the placement's Steiner trees, and
 # the router can still take such a net round a tile on M2 and M3. In runs/10
