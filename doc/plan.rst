@@ -435,6 +435,16 @@ feeder strip, the tile row, the spine and the SRAM band.
   (about 70 ps at FF). That covers their 50 ps input hold and stays below their
   196 ps of fastest clock-to-output, on which the read data registers' own hold
   depends.
+- The same ECO stage then gives useful skew to the registers that sizing
+  leaves short of setup. Such a register gets one tap delay buffer (about
+  25 ps at SS and 15 ps at FF) ahead of its clock pin per round, up to three,
+  while the paths that it launches keep 10 ps of setup, its D pin keeps
+  4 ps of hold at FF, every register on a path into or out of it stays
+  within 80 ps of it, and a port register stays within 30 ps of the mean
+  arrival. These bounds keep the 100 ps skew target and sign-off's 45.2 ps
+  window for port registers with room for the ECO route's changes. In
+  runs/16 the engine's inverter took 36 of the 37 buffers, since its paths
+  start and end under north taps of different columns.
 
 Sizes
 ~~~~~

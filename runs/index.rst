@@ -47,4 +47,7 @@ top route 10           trial    top     global route          -26.3      -2,958 
 top route 10 ECO       trial    top     final (flow report)   -10.6      -83          -3.3 FF          0         0     register anchors       15-register-anchors.rst
 top route 10 sign-off  trial    top     partial sign-off      -24.4      -96          +3.8 FF          0               physical and timing    15-register-anchors.rst
 top route 11           trial    top     global route          -24.7      -775         -17.6 FF         0 first         and stray cells        15-register-anchors.rst
+tile route 4           022d2fb  tile    sign-off (PASS)       +19.5      0            +5.6 FF          0         0     5,039 / 38,965         16-useful-skew.rst
+top route 12           022d2fb  top     detailed route        -26.1      -213         -21.2 FF         0         0     extracted, before ECO  16-useful-skew.rst
+top route 12 ECO       022d2fb  top     ECO stage             +8.0       0            122 buffers      0               37 skew buffers        16-useful-skew.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

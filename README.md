@@ -17,7 +17,7 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-Figures below come from commits 72a506c to 558db12, and each row names the
+Figures below come from commits 72a506c to 022d2fb, and each row names the
 run record that gave it. The latest sign-off is one `make -j2 signoff` run
 on the flow of commit 558db12 (runs/14-bus-stages-signed-off.rst): the top
 placed with the beam-weight stages at the die's edges (runs/13), routed,
@@ -27,8 +27,8 @@ into the build folder, with the stamp of global placement written by hand
 (the record says why that stands). The tile's sign-off step was left as
 it stood, since the tile is unchanged since runs/09.
 
-- The tile `xpc_tile` gives **SIGNOFF PASS** (27 checks passed, the rest
-  not applicable), as in runs/04, runs/08 and runs/09.
+- The tile `xpc_tile` gives **SIGNOFF PASS** (every check passed or not
+  applicable), as in runs/04, runs/08, runs/09 and runs/16.
 - The design as a whole is **not signed off**. The top's latest run
   (runs/14) misses only setup at SS: -116.1 ps on 120 endpoints
   (-2.31 ns), worst the skid buffer's fill count from `smp_out_ready`,
@@ -46,6 +46,13 @@ it stood, since the tile is unchanged since runs/09.
   flat timing fails on setup only (-119.1 ps at SS on 142 endpoints), and
   its hold passes. make signoff ends `signoff: failed: xpc_top
   flat-timing`.
+- The top's ECO stage now gives useful skew to registers that sizing leaves
+  short of setup (commit 022d2fb). A `make -j2 signoff` run of that commit
+  from an empty build folder (runs/16-useful-skew.rst) signed the tile off
+  again and took the top through detailed routing (0 violations) and the
+  ECO, whose own extraction read setup -26.1 ps before it and +8.0 ps
+  after it (37 clock delay buffers, TNS 0). The run was stopped in the ECO
+  route, so the top has no sign-off figure from it.
 - The flow now anchors the feeders' registers in the feeder strip and the
   engine's, loopback receiver's, control and SRAM wrapper registers north
   of the tile row before global placement, and then moves cells whose nets
@@ -105,6 +112,9 @@ Closed:
   broadcast cell lies in the spine and every feeder cell in the feeder strip
   after global placement (134 tap registers were in the strip before), on
   build 1170f34 (runs/11).
+- The final stage's report reads the SDC again after the SPEF, as the ECO
+  stage and sign-off do, so that its port figures use the same reference
+  register (commit 022d2fb).
 - On the top's latest sign-off (runs/14): hold at every corner in both
   modes, output setup, slew, capacitance, DRC, LVS and IR drop pass, and
   flat timing's hold passes.
@@ -119,16 +129,14 @@ Open:
   inverter, whose paths run between the north taps of two columns and lose
   about 33 ps to OCV on the clock that they do not share. Giving each pair
   of columns one tap made the tap balance worse (runs/14).
-- The flow as committed (register anchors and stray cells) has had no make
-  signoff run; runs/15's figures come from trial builds and a partial
-  sign-off.
+- The flow as committed (register anchors, stray cells and useful skew) has
+  had no complete make signoff run. runs/16 reached the ECO route; runs/15's
+  figures come from trial builds and a partial sign-off.
 - Flat timing, -119.1 ps at SS in runs/14 (setup only).
-- The final stage's report (flow/finish.tcl, shared with the tile) still
-  sources the SDC before the SPEF, so its port figures differ from
-  sign-off's; the ECO stage reads the SDC again after the SPEF.
 - The ECO route's first attempt stops on DRT-1231 in some builds (a scan
-  enable pin in runs/09, runs/10 and runs/14), which costs 15 to 25
-  minutes before the second attempt.
+  enable pin in runs/09, runs/10, runs/14 and runs/16's stopped build),
+  which costs 15 to 40 minutes before the second attempt. A pin known from
+  an earlier build of the same database can be given in ECO_CLEAR_PINS.
 
 ## Targets
 
