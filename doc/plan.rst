@@ -445,6 +445,11 @@ feeder strip, the tile row, the spine and the SRAM band.
   window for port registers with room for the ECO route's changes. In
   runs/16 the engine's inverter took 36 of the 37 buffers, since its paths
   start and end under north taps of different columns.
+- The tile's Liberty view holds the tile's own clock and data delays as
+  fixed arcs, so the 5% OCV does not reach them, and flat timing read the
+  paths from top registers into the tiles 30 to 40 ps worse than the top's
+  own timing (runs/17). While the ECO edits, the tiles' clock pins
+  therefore carry 40 ps more setup uncertainty than the clock.
 
 Sizes
 ~~~~~

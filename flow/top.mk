@@ -236,6 +236,10 @@ TOP_SKEW_HOLD_COST ?= 16
 # 20 and 15 ps to spare for the wires that the ECO route changes.
 TOP_ECO_SKEW_LIMIT ?= 80
 TOP_PORT_SKEW_ROOM ?= 30
+# Flat timing minus the tile's Liberty view in runs/17: -30.4 ps for the
+# freeze, -39.8 ps for the direction and -37.2 ps for the tap bus.
+TOP_TILE_SETUP_MARGIN ?= 40
+
 $(TOP_STAMPS)/5_3_extract.stamp: $(TOP_STAMPS)/5_2_route.stamp FORCE
 	$(call run_stage,5_3_extract,$(TOP),$(TOP)/5_2_route.odb $(TOP_VIEWS) flow/extract.tcl $(FLOW_COMMON) $(TOP_SDC),\
 	  $(TOP)/5_3_extract.spef,\
@@ -248,6 +252,7 @@ $(TOP_STAMPS)/5_3_eco.stamp: $(TOP_STAMPS)/5_3_extract.stamp FORCE
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) \
 	  ECO_WIRE_SLEW_PS=$(TOP_ECO_WIRE_SLEW) WIRE_BUFFER=$(TOP_WIRE_BUFFER) \
 	  SKEW_HOLD_COST_PS=$(TOP_SKEW_HOLD_COST) ECO_SKEW_LIMIT_PS=$(TOP_ECO_SKEW_LIMIT) PORT_SKEW_ROOM_PS=$(TOP_PORT_SKEW_ROOM) \
+	  TILE_SETUP_MARGIN_PS=$(TOP_TILE_SETUP_MARGIN) \
 	  IN_DB=$(TOP)/5_2_route.odb OUT_DB=$(TOP)/5_3_eco.odb $(OPENROAD) flow/top_eco.tcl)
 
 $(TOP_STAMPS)/5_4_eco_route.stamp: $(TOP_STAMPS)/5_3_eco.stamp FORCE

@@ -215,6 +215,28 @@ close $handle
 report_clock_arrivals $reports/${name}_balanced_clock.txt
 read_constraints
 
+# TILE BOUNDARY MARGIN
+# Flat timing of runs/17 read the paths from top registers into the tiles 30
+# to 40 ps worse than the tile's Liberty view, which carries no OCV on the
+# tile's own clock and data. The edits below see the tiles' clock pins with
+# TILE_SETUP_MARGIN_PS more setup uncertainty than the SDC gives the clock.
+set uncertainty ""
+foreach sdc $::env(SDC_FILES) {
+  set handle [open $sdc]
+  regexp {set_clock_uncertainty -setup (\S+)} [read $handle] -> uncertainty
+  close $handle
+}
+if {$uncertainty eq ""} {
+  error "no setup uncertainty in $::env(SDC_FILES)"
+}
+set tile_clocks [get_pins -of_objects [get_cells -filter "ref_name == xpc_tile" *] -filter "lib_pin_name == clk"]
+if {[llength $tile_clocks] == 0} {
+  error "no tile clock pins"
+}
+set_clock_uncertainty -setup [expr {$uncertainty + $::env(TILE_SETUP_MARGIN_PS)}] $tile_clocks
+puts "tile clock pins: [llength $tile_clocks] with [expr {$uncertainty + $::env(TILE_SETUP_MARGIN_PS)}] ps setup uncertainty"
+report_corners ${name}_margin
+
 # HOLD BUFFERS THAT SETUP CANNOT AFFORD
 # Hold repair before routing saw the port registers of the feeder strip
 # clocked late and buffered the sample inputs. With the taps balanced, a
