@@ -50,4 +50,6 @@ top route 11           trial    top     global route          -24.7      -775   
 tile route 4           022d2fb  tile    sign-off (PASS)       +19.5      0            +5.6 FF          0         0     5,039 / 38,965         16-useful-skew.rst
 top route 12           022d2fb  top     detailed route        -26.1      -213         -21.2 FF         0         0     extracted, before ECO  16-useful-skew.rst
 top route 12 ECO       022d2fb  top     ECO stage             +8.0       0            122 buffers      0               37 skew buffers        16-useful-skew.rst
+top route 12 sign-off  022d2fb  top     sign-off (PASS)       +9.1       0            +2.3 FF          0         0     84,393 / 61,863        17-first-signoff-of-the-flow.rst
+top ECO trial 13       trial    top     final (flow report)   -10.3      -15          +4.4 FF          0         0     tile margin, hold 8    17-first-signoff-of-the-flow.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

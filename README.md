@@ -8,7 +8,7 @@ top level (`xpc_top`) turns coupler loopback measurements into new taps and
 writes them into the bank that the current TDD direction is not using. A
 256-bit beam-weight bus crosses the block through two pipeline stages.
 
-![xpc_top after routing, runs/14](runs/img/top-route-14.png)
+![xpc_top after routing and its ECO, runs/17](runs/img/top-route-17.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -17,53 +17,40 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-Figures below come from commits 72a506c to 022d2fb, and each row names the
-run record that gave it. The latest sign-off is one `make -j2 signoff` run
-on the flow of commit 558db12 (runs/14-bus-stages-signed-off.rst): the top
-placed with the beam-weight stages at the die's edges (runs/13), routed,
-taken through the ECO and signed off with `--record`. Its databases up to
-the global route were made by a trial build of that placement and copied
-into the build folder, with the stamp of global placement written by hand
-(the record says why that stands). The tile's sign-off step was left as
-it stood, since the tile is unchanged since runs/09.
+Figures below come from commits 72a506c to befca28, and each row names the
+run record that gave it. The latest sign-off is the `make -j2 signoff` run
+of runs/16 and runs/17 on the flow of commit 022d2fb (unchanged through
+befca28): it built both levels from an empty folder, stopped in the top's
+ECO route at the end of one session, and was started again on the kept
+build folder in the next, where every stage before the ECO route was up to
+date. Its top sign-off ran twice on the same build, the second time after
+runs/14's pending row for setup, which no longer had a miss under it, was
+taken out of signoff/pending.
 
 - The tile `xpc_tile` gives **SIGNOFF PASS** (every check passed or not
   applicable), as in runs/04, runs/08, runs/09 and runs/16.
-- The design as a whole is **not signed off**. The top's latest run
-  (runs/14) misses only setup at SS: -116.1 ps on 120 endpoints
-  (-2.31 ns), worst the skid buffer's fill count from `smp_out_ready`,
-  whose register was placed north of the tile row, then the pilot table
-  from `lb_data` (-50.1 ps) and the engine's inverter (-39.7 ps). Hold
-  (+3.4 ps at FF), output setup, slew, capacitance, DRC, LVS and IR drop
-  pass. With runs/14's rows in signoff/pending the top's run reads open on
-  slack and passes electrical (checked with `signoff run --only
-  slack,electrical` on the same build).
-- The best worst slack of a routed top is still runs/10's (-38.5 ps on 37
-  endpoints, -0.26 ns), which also missed hold, output setup and slew.
-- The project's checks of runs/14's make run: scan shift through every
-  chain of both levels, four-state reset, skew across the hierarchy (48.3
-  ps at SS), SLVT share (tile 15.3%, top 8.1%) and tile utilization pass;
-  flat timing fails on setup only (-119.1 ps at SS on 142 endpoints), and
-  its hold passes. make signoff ends `signoff: failed: xpc_top
+- The top `xpc_top` gives **SIGNOFF PASS** for the first time: setup
+  +9.1 ps at SS, hold +2.3 ps at FF, and DRC, LVS, IR drop, equivalence,
+  gate-level simulation, coverage and mutants all pass
+  (runs/17-first-signoff-of-the-flow.rst). The tile is timed there by its
+  Liberty view.
+- The design as a whole is **not signed off**. The project's flat timing,
+  which puts the tile's netlist and SPEF into every instance, misses setup
+  by 65.7 ps at SS on 9 endpoints and hold by 0.3 ps at FF on 6 port
+  inputs. Five of the setup misses are scan inputs in functional mode whose
+  wires climb over a tile to its north-edge scan pins (267 ps of slew at
+  the pin), and four are `frz_q` into `u_tile0`'s clock gates, which the
+  tile's Liberty view reads 30 ps too well. Scan shift through every chain,
+  four-state reset, skew across the hierarchy (48.3 ps at SS), SLVT share
+  and the tile's utilization pass. make signoff ends `signoff: failed:
   flat-timing`.
-- The top's ECO stage now gives useful skew to registers that sizing leaves
-  short of setup (commit 022d2fb). A `make -j2 signoff` run of that commit
-  from an empty build folder (runs/16-useful-skew.rst) signed the tile off
-  again and took the top through detailed routing (0 violations) and the
-  ECO, whose own extraction read setup -26.1 ps before it and +8.0 ps
-  after it (37 clock delay buffers, TNS 0). The run was stopped in the ECO
-  route, so the top has no sign-off figure from it.
-- The flow now anchors the feeders' registers in the feeder strip and the
-  engine's, loopback receiver's, control and SRAM wrapper registers north
-  of the tile row before global placement, and then moves cells whose nets
-  lie nearly all across the row (runs/15). A trial build with the anchors
-  alone was routed and taken through the ECO in its own folder, and a
-  partial `signoff run` (timing, electrical and physical checks; no drc,
-  bench, equivalence or project checks) read setup -24.4 ps on 18
-  endpoints (-0.10 ns) and hold +3.8 ps at FF, the smallest miss of any
-  routed top so far. A second trial with the stray cell step reached the
-  global route stage at -24.7 ps (-0.78 ns). Neither is a make signoff
-  run, and the build folder does not hold them.
+- Commit 36894d1 gives the tiles' clock pins 40 ps more setup uncertainty
+  while the top's ECO edits. In a trial ECO on the same routed database
+  the freeze into `u_tile0` went from -19.1 ps to +78.1 ps in flat timing,
+  and the worst scan input from -65.7 ps to -43.1 ps (runs/17). The trial
+  also raised the ECO's hold margin, which put a hold buffer behind an
+  unrouted repeater and cost -10.3 ps on `smp_in_valid`, so that change
+  was not kept. Commit 36894d1 has had no make signoff run.
 
 **RTL freeze** is declared on the RTL of commit 47cc001, unchanged since.
 The outlines at freeze are the tile's 61.344 x 117.72 um (58% of the scan
@@ -115,45 +102,48 @@ Closed:
 - The final stage's report reads the SDC again after the SPEF, as the ECO
   stage and sign-off do, so that its port figures use the same reference
   register (commit 022d2fb).
-- On the top's latest sign-off (runs/14): hold at every corner in both
-  modes, output setup, slew, capacitance, DRC, LVS and IR drop pass, and
-  flat timing's hold passes.
+- `signoff run` passes on both levels from one make signoff build of the
+  committed flow (runs/16 and runs/17): the tile in runs/16, the top in
+  runs/17, the latter with setup +9.1 ps and hold +2.3 ps.
 
 Open:
 
-- Top setup at SS: -116.1 ps on 120 endpoints in the latest run (runs/14),
-  -38.5 ps on 37 in the best (runs/10). In runs/14 the misses are the skid
-  buffer's fill count and data from `smp_out_ready` (feeder registers
-  placed north of the tile row, now anchored in the strip by runs/15), the
-  pilot table from `lb_data` within its 490 ps budget, and the engine's
-  inverter, whose paths run between the north taps of two columns and lose
-  about 33 ps to OCV on the clock that they do not share. Giving each pair
-  of columns one tap made the tap balance worse (runs/14).
-- The flow as committed (register anchors, stray cells and useful skew) has
-  had no complete make signoff run. runs/16 reached the ECO route; runs/15's
-  figures come from trial builds and a partial sign-off.
-- Flat timing, -119.1 ps at SS in runs/14 (setup only).
+- Flat timing across the hierarchy: setup -65.7 ps at SS on 9 endpoints
+  (-174.4 ps), hold -0.3 ps at FF on 6 (runs/17). The scan inputs need the
+  tiles' scan pins on the south edge, next to the top's scan ports, which
+  rebuilds both levels. scripts/check_floorplan.tcl holds those pins to the
+  north edge today and changes with them. The freeze paths are taken up by
+  commit 36894d1's margin, not yet in a make signoff run.
+- The ECO's hold repair reads setup slack before the ECO route, so a path
+  through a new long wire repeater reads too fast (runs/17's trial).
+- The mutant check passes with one survivor, 107 (`u_engine.corr_write`
+  stuck at 0 in the logic of `u_engine.corr_read_group_q`), which needs a
+  better test.
+- A make signoff run from an empty build folder takes about 7.5 hours on
+  this machine (runs/16), longer than one working session, so the build
+  folder has to be kept between sessions.
 - The ECO route's first attempt stops on DRT-1231 in some builds (a scan
   enable pin in runs/09, runs/10, runs/14 and runs/16's stopped build),
   which costs 15 to 40 minutes before the second attempt. A pin known from
-  an earlier build of the same database can be given in ECO_CLEAR_PINS.
+  an earlier build of the same database can be given in ECO_CLEAR_PINS, as
+  in runs/16 and runs/17.
 
 ## Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +19.5 ps (sign-off); top -116.1 ps on 120 endpoints, -2.31 ns (sign-off in make signoff, 558db12); best top -38.5 ps on 37 (3eebe0f) | runs/04, runs/14, runs/10 |
-| hold | 8 ps uncertainty, SS and FF | tile +5.6 ps at FF (sign-off); top +3.4 ps at FF, passes in both modes at every corner (sign-off in make signoff, 558db12) | runs/04, runs/14 |
+| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +19.5 ps (sign-off); top +9.1 ps (sign-off in make signoff, 022d2fb flow); flat across the hierarchy -65.7 ps on 9 endpoints | runs/04, runs/17 |
+| hold | 8 ps uncertainty, SS and FF | tile +5.6 ps at FF (sign-off); top +2.3 ps at FF, passes in both modes at every corner (sign-off in make signoff, 022d2fb flow); flat -0.3 ps at FF on 6 port inputs | runs/04, runs/17 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
-| clock skew | 100 ps across the hierarchy | 48.3 ps at SS on timed paths across both levels, routed and extracted (insertion 500.2 to 647.5 ps); sign-off's port skew passes | scripts/clock_skew.tcl, runs/14 |
+| clock skew | 100 ps across the hierarchy | 48.3 ps at SS on timed paths across both levels, routed and extracted (insertion 507.1 to 663.5 ps); sign-off's port skew passes | scripts/clock_skew.tcl, runs/17 |
 | floorplan | 2:1, samples south, loopback north, bus west to east | 524.88 x 262.44 um, pin sides checked | scripts/check_floorplan.tcl |
 | tile utilization | 58% at start | 58.0% (61.344 x 117.72 um) | scripts/check_floorplan.tcl, scripts/tile_utilization.tcl |
 | plain channels | at most 12 um | 2.59 um between tiles, 11.23 um in the middle | flow/top_floorplan.tcl report |
 | layers | tile M1 to M6, top to M7, M8 and M9 power | flow settings checked | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells per level | tile 15.3%, top 8.1% of logic cells after routing | scripts/vt_share.tcl, runs/14 |
-| IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.37% on VDD, 0.46% on VSS (sign-off) | runs/04, runs/10 |
+| SLVT share | at most 25% of cells per level | tile 15.3%, top 6.9% of logic cells after routing | scripts/vt_share.tcl, runs/17 |
+| IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.35% on VDD, 0.33% on VSS (sign-off) | runs/04, runs/17 |
 | cells | tile 52,000 planned, top 35,000 planned | tile 28,315, top 47,869 after synthesis (3b68fbb), 50,594 (9543f82); at most 52,500 | runs/01, runs/06, runs/07 |
 
 ## Building and testing
