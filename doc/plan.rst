@@ -384,10 +384,14 @@ feeder strip, the tile row, the spine and the SRAM band.
 - Sample ports are on the south edge over the feeder strip. Loopback, TDD and
   status ports and the clock are on the north edge near the centre. The
   beam-weight bus enters on the west edge and leaves on the east edge at the
-  spine's height. Scan ports are on the south edge.
+  spine's height. Scan ports are on the south edge, each tile's pair under
+  the tile's west end.
 - Tiles have their sample pins on the south edge and their control, tap and
   clock pins on the north edge, and route on M1 to M6. The top routes up to M7,
-  which is the only layer on which it crosses a tile.
+  which is the only layer on which it crosses a tile. A tile's scan pins are
+  at the west end of its south edge, above the top's scan ports. On the
+  north edge, as in runs/17, the scan inputs reached them over the tile with
+  267 ps of slew, and flat timing missed setup on them by up to 65.7 ps.
 - SRAMs stand upright in facing pairs with their pins toward a 12 um channel,
   the capture pairs next to the centre.
 - The top's logic lies either in the feeder strip or north of the tile row,

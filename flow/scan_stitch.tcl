@@ -72,16 +72,14 @@ if {$chains == 0 || [llength $flops] < 2 * $chains} {
 
 # ORDER
 # Each chain owns a vertical strip of the core, with equal flop counts. It
-# runs down the outer half of its strip and back up the inner half, so that
-# both of its ends lie near scan pins in the middle of the north edge.
+# runs away from the edge of the scan pins in the outer half of its strip
+# and back in the inner half, so that both of its ends lie near that edge.
 # Within a half the flops are taken in bands of six rows, alternately left
 # to right and right to left.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band [expr {6 * $row_height}]
 set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 
-# Chains whose ports are on the south edge run up the outer half and down
-# the inner one instead.
 set port_box [[$block findBTerm "scan_in\[[lindex $ports 0]\]"] getBBox]
 set die_box [$block getDieArea]
 set from_north [expr {[$port_box yMin] > ([$die_box yMin] + [$die_box yMax]) / 2}]

@@ -38,8 +38,9 @@ source $platform/openRoad/make_tracks.tcl
 
 # PINS
 # Samples enter and leave on the south edge, each input bit beside the output
-# bit of the same field. Control, taps, scan and the clock are on the north
-# edge, with the clock in the middle. All pins are on M5 tracks.
+# bit of the same field, with the scan pins at the west end, above the top's
+# scan ports. Control, taps and the clock are on the north edge, with the
+# clock in the middle. All pins are on M5 tracks.
 proc bits {pattern} {
   set names {}
   foreach port [get_ports $pattern] {
@@ -65,7 +66,7 @@ proc spread_pins {names y} {
   }
 }
 
-set south [bits {in_valid in_clear}]
+set south [concat [bits scan_en] [bits scan_in*] [bits scan_out*] [bits {in_valid in_clear}]]
 foreach in_bit [bits in_data*] out_bit [bits out_data*] {
   lappend south $in_bit $out_bit
 }
@@ -74,8 +75,7 @@ spread_pins $south 0
 
 set taps [bits tap_data*]
 set half [expr {[llength $taps] / 2}]
-set controls [concat [bits {tap_we tap_elem tap_fir* tap_bank}] [bits {rst_n frz dir}] clk \
-  [bits scan_en] [bits scan_in*] [bits scan_out*]]
+set controls [concat [bits {tap_we tap_elem tap_fir* tap_bank}] [bits {rst_n frz dir}] clk]
 set north [concat [lrange $taps 0 [expr {$half - 1}]] $controls [lrange $taps $half end]]
 spread_pins $north $die_height
 

@@ -190,10 +190,10 @@ set smp_out [concat smp_out_valid smp_out_ready smp_out_first [bus smp_out_data 
 set_io_pin_constraint -pin_names $smp_in \
   -region [span bottom [expr {[lindex $tile_x 3] + 9}] $middle_lo]
 set_io_pin_constraint -pin_names $smp_out \
-  -region [span bottom $middle_hi [expr {[lindex $tile_x 4] + $tile_w - 9}]]
+  -region [span bottom [expr {$middle_hi + 9}] [expr {[lindex $tile_x 4] + $tile_w}]]
 
-# Scan ports on the south edge, each tile's pair under its outer corner and
-# the top's chains under the middle channel
+# Scan ports on the south edge, each tile's pair under the tile's west end,
+# below its own scan pins, and the top's chains under the middle channel
 foreach k {0 1 2 3 4 5 6 7} {
   set chains [list [expr {2 * $k}] [expr {2 * $k + 1}]]
   set names {}
@@ -201,12 +201,7 @@ foreach k {0 1 2 3 4 5 6 7} {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
   set x [lindex $tile_x $k]
-  if {$k < 4} {
-    set region [span bottom [expr {$x + 1}] [expr {$x + 8}]]
-  } else {
-    set region [span bottom [expr {$x + $tile_w - 8}] [expr {$x + $tile_w - 1}]]
-  }
-  set_io_pin_constraint -pin_names $names -group -order -region $region
+  set_io_pin_constraint -pin_names $names -group -order -region [span bottom [expr {$x + 1}] [expr {$x + 8}]]
 }
 set top_scan {scan_en}
 foreach chain {16 17 18 19} {

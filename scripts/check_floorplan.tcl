@@ -70,8 +70,8 @@ proc pin_layer_ok {bterm} {
 
 if {$level eq "xpc_tile"} {
   set sides {
-    {in_* south} {out_* south}
-    {clk north} {rst_n north} {frz north} {dir north} {tap_* north} {scan_* north}
+    {in_* south} {out_* south} {scan_* south}
+    {clk north} {rst_n north} {frz north} {dir north} {tap_* north}
   }
 } else {
   set sides {
