@@ -20,7 +20,7 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 Figures below come from commits 72a506c to befca28, and each row names the
 run record that gave it. The latest sign-off is the `make -j2 signoff` run
 of runs/16 and runs/17 on the flow of commit 022d2fb (unchanged through
-befca28): it built both levels from an empty folder, stopped in the top's
+befca28). It built both levels from an empty folder, stopped in the top's
 ECO route at the end of one session, and was started again on the kept
 build folder in the next, where every stage before the ECO route was up to
 date. Its top sign-off ran twice on the same build, the second time after
@@ -51,6 +51,11 @@ taken out of signoff/pending.
   also raised the ECO's hold margin, which put a hold buffer behind an
   unrouted repeater and cost -10.3 ps on `smp_in_valid`, so that change
   was not kept. Commit 36894d1 has had no make signoff run.
+- Commit 5272088 moves the tiles' scan pins to the west end of their south
+  edge, above the top's scan ports, so that no scan wire crosses a tile.
+  A trial build took the tile through detailed placement and scan stitch
+  and both levels through their floorplan checks, which pass. Both levels
+  have to be built again for it, and no make signoff run has done so yet.
 
 **RTL freeze** is declared on the RTL of commit 47cc001, unchanged since.
 The outlines at freeze are the tile's 61.344 x 117.72 um (58% of the scan
@@ -109,19 +114,17 @@ Closed:
 Open:
 
 - Flat timing across the hierarchy: setup -65.7 ps at SS on 9 endpoints
-  (-174.4 ps), hold -0.3 ps at FF on 6 (runs/17). The scan inputs need the
-  tiles' scan pins on the south edge, next to the top's scan ports, which
-  rebuilds both levels. scripts/check_floorplan.tcl holds those pins to the
-  north edge today and changes with them. The freeze paths are taken up by
-  commit 36894d1's margin, not yet in a make signoff run.
+  (-174.4 ps), hold -0.3 ps at FF on 6 (runs/17). The scan inputs are
+  taken up by commit 5272088's pin move and the freeze paths by commit
+  36894d1's margin, neither yet in a make signoff run. The next make
+  signoff rebuilds both levels from the tile's floorplan on (about 7.5
+  hours here), so it must start at the beginning of a session and keep its
+  build folder.
 - The ECO's hold repair reads setup slack before the ECO route, so a path
   through a new long wire repeater reads too fast (runs/17's trial).
 - The mutant check passes with one survivor, 107 (`u_engine.corr_write`
   stuck at 0 in the logic of `u_engine.corr_read_group_q`), which needs a
   better test.
-- A make signoff run from an empty build folder takes about 7.5 hours on
-  this machine (runs/16), longer than one working session, so the build
-  folder has to be kept between sessions.
 - The ECO route's first attempt stops on DRT-1231 in some builds (a scan
   enable pin in runs/09, runs/10, runs/14 and runs/16's stopped build),
   which costs 15 to 40 minutes before the second attempt. A pin known from
