@@ -122,9 +122,12 @@ Open:
   build folder.
 - The ECO's hold repair reads setup slack before the ECO route, so a path
   through a new long wire repeater reads too fast (runs/17's trial).
-- The mutant check passes with one survivor, 107 (`u_engine.corr_write`
-  stuck at 0 in the logic of `u_engine.corr_read_group_q`), which needs a
-  better test.
+- The mutant check passes with one survivor at each level, 107 in the top
+  (`u_engine.corr_write` stuck at 0 in the logic of
+  `u_engine.corr_read_group_q`) and 108 in the tile (`u_taps.rst` stuck at 0
+  in the clock enable of FIR set 9). Neither can change an output of the
+  top, as the verification notes argue in their section Mutant survivors,
+  so the bench has no test for them.
 - The ECO route's first attempt stops on DRT-1231 in some builds (a scan
   enable pin in runs/09, runs/10, runs/14 and runs/16's stopped build),
   which costs 15 to 40 minutes before the second attempt. A pin known from
