@@ -22,7 +22,13 @@ set_load 4.0 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Flat timing across the hierarchy names the register that the top's own
+# timing chooses, because flat the tiles' registers would enter the mean.
+if {[info exists ::port_reference]} {
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

@@ -23,7 +23,13 @@ set_load 4.0 [all_outputs]
 # PORT BUDGETS
 # Every port has 4000 ps outside the block while the chains shift.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Flat timing across the hierarchy names the register that the top's own
+# timing chooses, because flat the tiles' registers would enter the mean.
+if {[info exists ::port_reference]} {
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -min 0 [all_outputs]
 set_input_delay {*}$outside -max 4000 [get_ports {smp_* lb_* bw_* tdd_* rst_n} -filter "direction == input"]

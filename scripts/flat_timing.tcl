@@ -234,14 +234,51 @@ if {[llength $unannotated]} {
   stop "[llength $unannotated] loaded drivers without parasitics, listed in $out/unannotated.txt"
 }
 
+# Figures of an earlier session, one name and value a line.
+proc read_figures {file} {
+  set values {}
+  if {$file eq ""} {
+    return $values
+  }
+  if {![file readable $file]} {
+    stop "missing reference figures $file"
+  }
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 2} {
+      dict set values {*}$line
+    }
+  }
+  close $handle
+  return $values
+}
+
 # CONSTRAINTS
 # As sign-off reads them once the tree is built: port budgets from the mean
 # clock arrival, and propagated clocks.
+#
+# Flat, the top's port budgets count from the register that the top's own
+# timing chose (the abstract session's figure), not from the mean over every
+# register. The tiles' trees are balanced with the top's at SS, and at FF
+# the tiles' registers ran 5.1 ps ahead of the top's in runs/17, which moved
+# the flat mean 3.8 ps earlier and read the port inputs' hold 2.6 ps worse
+# than the top's sign-off did. The skew check reads no port budget and
+# names no abstract session.
 set ::clock_tree_built 1
+if {$view eq "flat" && [env_or ABSTRACT_FIGURES ""] ne ""} {
+  set reference [read_figures [env_or ABSTRACT_FIGURES ""]]
+  if {![dict exists $reference port_reference_pin]} {
+    stop "no port_reference_pin in the abstract session's figures"
+  }
+  set ::port_reference [dict get $reference port_reference_pin]
+}
 foreach sdc $sdc_files {
   strict "SDC $sdc" {read_sdc $sdc}
 }
 set_propagated_clock [all_clocks]
+if {[info exists ::port_reference]} {
+  figure port_reference_pin $::port_reference
+}
 foreach key [array names ::clock_arrival::chosen] {
   figure port_reference_pin [lindex [split $key ,] end]
 }
@@ -434,23 +471,6 @@ if {[llength $inside]} {
 # COMPARISON
 # The flat figures against the top timed with the tile's Liberty view and
 # against the tile timed alone, from their own sessions.
-proc read_figures {file} {
-  set values {}
-  if {$file eq ""} {
-    return $values
-  }
-  if {![file readable $file]} {
-    stop "missing reference figures $file"
-  }
-  set handle [open $file]
-  foreach line [split [read $handle] \n] {
-    if {[llength $line] == 2} {
-      dict set values {*}$line
-    }
-  }
-  close $handle
-  return $values
-}
 
 proc compare {handle label name flat reference} {
   if {$flat eq "" || $reference eq ""} {
