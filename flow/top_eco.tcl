@@ -216,10 +216,11 @@ report_clock_arrivals $reports/${name}_balanced_clock.txt
 read_constraints
 
 # TILE BOUNDARY MARGIN
-# Flat timing of runs/17 read the paths from top registers into the tiles 30
-# to 40 ps worse than the tile's Liberty view, which carries no OCV on the
-# tile's own clock and data. The edits below see the tiles' clock pins with
-# TILE_SETUP_MARGIN_PS more setup uncertainty than the SDC gives the clock.
+# Flat timing reads the paths from top registers into the tiles up to 22 ps
+# worse than the tile's Liberty view (runs/19), since the view's checks are
+# written at ideal edges and the tile's pins see up to 240 ps of slew. The
+# edits below see the tiles' clock pins with TILE_SETUP_MARGIN_PS more setup
+# uncertainty than the SDC gives the clock.
 set uncertainty ""
 foreach sdc $::env(SDC_FILES) {
   set handle [open $sdc]
@@ -622,9 +623,14 @@ puts "split $split long routed wires, left $inside with a midpoint inside a macr
 # ECO_SETUP_GUARD. A buffer at the endpoint would slow every path into it,
 # and in the trial on runs/10's route the broadcast buffer registers kept
 # -8.5 ps at FF, because their D pins also end a read path with little setup
-# slack, while the pins on the shift path had plenty. The repeaters of the
-# wire split have no wires until they are routed, which makes their paths
-# read fast, so this runs after the split and errs on the safe side.
+# slack, while the pins on the shift path had plenty.
+#
+# A setup path through a repeater of the wire split is timed without the
+# repeater's wires, which the router can take round a tile. In runs/17's
+# trial such a net took 89.5 ps once routed, against 39 ps from the
+# placement's estimate, and a hold buffer on a pin behind it cost the path
+# its setup. So no pin in the fanin or fanout of a new repeater takes a
+# hold buffer.
 
 # Input pins from the endpoint back to the launching register. They are
 # read from every path before any slack is asked for, since that search
@@ -647,6 +653,17 @@ proc path_inputs {path_end} {
   return $inputs
 }
 
+set through_repeater [dict create]
+set repeater_inputs [get_pins -quiet eco_wire_*/A]
+set repeater_outputs [get_pins -quiet eco_wire_*/Y]
+if {[llength $repeater_inputs]} {
+  foreach pin [concat [get_fanin -to $repeater_inputs -flat -trace_arcs enabled] \
+                 [get_fanout -from $repeater_outputs -flat -trace_arcs enabled]] {
+    dict set through_repeater [get_full_name $pin] 1
+  }
+}
+puts "[dict size $through_repeater] pins on paths through [llength $repeater_inputs] new repeaters take no hold buffer"
+
 set hold_cell [lindex [get_lib_cells $::env(HOLD_CELL)] 0]
 set added 0
 set unplaced [dict create]
@@ -659,6 +676,9 @@ for {set round 0} {$round < 4} {incr round} {
   foreach inputs $paths {
     set chosen ""
     foreach pin_name $inputs {
+      if {[dict exists $through_repeater $pin_name]} {
+        continue
+      }
       if {[get_property [get_pins $pin_name] slack_max] >= $setup_guard} {
         set chosen $pin_name
         break
