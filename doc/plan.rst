@@ -360,6 +360,15 @@ hierarchy, about 560 ps remain. The top gets 250 ps (register to tile pin) and
 the tile 310 ps, including its clock gates' earlier clock. The tile's input
 delays on these pins carry the skew.
 
+Port budgets count from the register nearest the mean clock arrival of the
+top's own registers, as the top's sign-off chooses it, and flat timing
+across the hierarchy names the same register. Flat, the tiles' registers
+would enter the mean. The taps balance them with the top's registers at SS,
+but the tiles' trees are faster at FF than the top's long trunk, and there
+they ran 5.1 ps ahead of the top's registers in runs/17. That moved the
+flat mean 3.8 ps earlier and read the port inputs' hold 2.6 ps worse than
+the top's sign-off did.
+
 Static IR drop is 3% per rail in all, with each SRAM taken as 3 mW. The tile
 gets 1.0% and the top 2.0%, since their drops add.
 
@@ -449,11 +458,18 @@ feeder strip, the tile row, the spine and the SRAM band.
   window for port registers with room for the ECO route's changes. In
   runs/16 the engine's inverter took 36 of the 37 buffers, since its paths
   start and end under north taps of different columns.
-- The tile's Liberty view holds the tile's own clock and data delays as
-  fixed arcs, so the 5% OCV does not reach them, and flat timing read the
-  paths from top registers into the tiles 30 to 40 ps worse than the top's
-  own timing (runs/17). While the ECO edits, the tiles' clock pins
-  therefore carry 40 ps more setup uncertainty than the clock.
+- The tile's Liberty views carry the 5% OCV in their setup and hold checks.
+  The view writer sets the SDC's derates aside, so each check is measured
+  again with them in force, late data against early clock for setup and the
+  reverse for hold, and written in its place. The top derates the views'
+  delay arcs as it derates its own cells, and no SDC derates a cell's
+  checks, so the OCV is counted once. On runs/17's tile and top, flat timing
+  minus the top's own timing on the paths into the tiles went from -30.4,
+  -39.8 and -37.2 ps at SS (freeze, direction, tap bus) to -15.7, -13.6 and
+  -21.5 ps (runs/19). The rest follows the slew at the tile's pins, 12 to
+  240 ps at SS, which a check of one value, written at ideal edges, cannot
+  follow. While the ECO edits, the tiles' clock pins therefore carry 22 ps
+  more setup uncertainty than the clock.
 
 Sizes
 ~~~~~
