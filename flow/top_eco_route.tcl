@@ -6,10 +6,10 @@ set block [ord::get_db_block]
 
 # WIRES ALONG M2 PINS
 # The router stopped on DRT-1231 (a pin without access point) on nets that
-# the ECO did not touch, each time at the scan enable pin of a scan flop,
-# whose shape includes M2. In runs/16 that pin's preferred access point lay
-# at its west end, while the net's M2 wire ran along the pin and ended on it
-# 0.99 um away, on a line of the routing grid, so a worker east of the line
+# the ECO did not touch, each time at the SE or SI pin of a scan flop,
+# whose shape includes M2. In runs/16 and runs/18 the pin's preferred access
+# point lay west of a line of the routing grid, while the net's M2 wire ran
+# along the pin and ended on it on that line, so a worker east of the line
 # met the pin with no access point inside it (runs/19). Every net whose M2
 # wire meets an M2 pin shape only in grid cells that hold none of the pin's
 # access points loses its wires here and is routed again from its guides.
