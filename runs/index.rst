@@ -52,4 +52,9 @@ top route 12           022d2fb  top     detailed route        -26.1      -213   
 top route 12 ECO       022d2fb  top     ECO stage             +8.0       0            122 buffers      0               37 skew buffers        16-useful-skew.rst
 top route 12 sign-off  022d2fb  top     sign-off (PASS)       +9.1       0            +2.3 FF          0         0     84,393 / 61,863        17-first-signoff-of-the-flow.rst
 top ECO trial 13       trial    top     final (flow report)   -10.3      -15          +4.4 FF          0         0     tile margin, hold 8    17-first-signoff-of-the-flow.rst
+tile route 3           37430e0  tile    sign-off (PASS)       +1.6       0            +5.5 FF          0         0     5,037 / 38,934         18-south-scan-pins.rst
+top route 13           37430e0  top     detailed route        -46.1      -687         +4.5 SS          0         0     extracted, before ECO  18-south-scan-pins.rst
+top route 13 ECO       37430e0  top     ECO stage             -2.3       -3.5         103 buffers      0               94 skew buffers        18-south-scan-pins.rst
+top ECO trial 14       bbd9fec  top     ECO stage, no route   -23.5      -23.5        354 buffers                      old view, 40 ps        19-closing-fixes.rst
+top ECO trial 15       bbd9fec  top     ECO stage, no route   -24.6      -24.6        122 buffers                      derated view, 22 ps    19-closing-fixes.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

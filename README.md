@@ -17,45 +17,41 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-Figures below come from commits 72a506c to befca28, and each row names the
-run record that gave it. The latest sign-off is the `make -j2 signoff` run
-of runs/16 and runs/17 on the flow of commit 022d2fb (unchanged through
-befca28). It built both levels from an empty folder, stopped in the top's
-ECO route at the end of one session, and was started again on the kept
-build folder in the next, where every stage before the ECO route was up to
-date. Its top sign-off ran twice on the same build, the second time after
-runs/14's pending row for setup, which no longer had a miss under it, was
-taken out of signoff/pending.
+Figures below come from commits 72a506c to 37430e0, and each row names the
+run record that gave it. The latest signed-off top is the `make -j2
+signoff` build of runs/16 and runs/17 on the flow of commit 022d2fb. A
+`make -j2 signoff` of commit 37430e0 (the tiles' scan pins on their south
+edge and the ECO's 40 ps margin on the tiles' clock pins) was started in
+one session and resumed in the next on its kept build folder (runs/18).
 
-- The tile `xpc_tile` gives **SIGNOFF PASS** (every check passed or not
-  applicable), as in runs/04, runs/08, runs/09 and runs/16.
-- The top `xpc_top` gives **SIGNOFF PASS** for the first time: setup
+- The tile `xpc_tile` gives **SIGNOFF PASS** on the 37430e0 build, with
+  setup +1.6 ps at SS and hold +5.5 ps at FF (runs/18), and on the build of
+  runs/16 (+19.5 ps and +5.6 ps).
+- The top `xpc_top` gives **SIGNOFF PASS** on the build of runs/17: setup
   +9.1 ps at SS, hold +2.3 ps at FF, and DRC, LVS, IR drop, equivalence,
-  gate-level simulation, coverage and mutants all pass
-  (runs/17-first-signoff-of-the-flow.rst). The tile is timed there by its
-  Liberty view.
-- The design as a whole is **not signed off**. The project's flat timing,
-  which puts the tile's netlist and SPEF into every instance, misses setup
-  by 65.7 ps at SS on 9 endpoints and hold by 0.3 ps at FF on 6 port
-  inputs. Five of the setup misses are scan inputs in functional mode whose
-  wires climb over a tile to its north-edge scan pins (267 ps of slew at
-  the pin), and four are `frz_q` into `u_tile0`'s clock gates, which the
-  tile's Liberty view reads 30 ps too well. Scan shift through every chain,
-  four-state reset, skew across the hierarchy (48.3 ps at SS), SLVT share
-  and the tile's utilization pass. make signoff ends `signoff: failed:
-  flat-timing`.
-- Commit 36894d1 gives the tiles' clock pins 40 ps more setup uncertainty
-  while the top's ECO edits. In a trial ECO on the same routed database
-  the freeze into `u_tile0` went from -19.1 ps to +78.1 ps in flat timing,
-  and the worst scan input from -65.7 ps to -43.1 ps (runs/17). The trial
-  also raised the ECO's hold margin, which put a hold buffer behind an
-  unrouted repeater and cost -10.3 ps on `smp_in_valid`, so that change
-  was not kept. Commit 36894d1 has had no make signoff run.
-- Commit 5272088 moves the tiles' scan pins to the west end of their south
-  edge, above the top's scan ports, so that no scan wire crosses a tile.
-  A trial build took the tile through detailed placement and scan stitch
-  and both levels through their floorplan checks, which pass. Both levels
-  have to be built again for it, and no make signoff run has done so yet.
+  gate-level simulation, coverage and mutants all pass. The tile is timed
+  there by its Liberty view. The 37430e0 build had not reached the top's
+  sign-off when this was written.
+- The design as a whole is **not signed off**. On runs/17's build the
+  project's flat timing, which puts the tile's netlist and SPEF into every
+  instance, misses setup by 65.7 ps at SS on 9 endpoints (scan inputs over
+  the tiles and `frz_q` into `u_tile0`'s clock gates) and hold by 0.3 ps at
+  FF on 6 port inputs. Scan shift through every chain, four-state reset,
+  skew across the hierarchy (48.3 ps at SS), SLVT share and the tile's
+  utilization pass.
+- Commits 69a3354 to 775fa32 come after the 37430e0 build and have had no
+  make signoff run. They write the 5% OCV into the tile's setup and hold
+  checks, which took flat timing minus the top's own timing on the paths
+  into the tiles from -30 to -40 ps to -14 to -22 ps at SS on runs/17's
+  build, and lower the ECO's tile margin from 40 to 22 ps; they time the
+  top's ports in flat timing from the register that the top's own timing
+  chooses, which gave flat hold at FF +2.3 ps, as sign-off reads it; they
+  keep the ECO's hold buffers off paths through its new repeaters; and they
+  clear, before the ECO route, the nets whose wires would stop the router
+  on DRT-1231, a check that, run on runs/18's ECO database, picks out the
+  net on which that build's route stopped (runs/19). The closing build, one make signoff from an empty build
+  folder, is the next run. It takes about 10 hours here and so spans two
+  sessions on its kept build folder.
 
 **RTL freeze** is declared on the RTL of commit 47cc001, unchanged since.
 The outlines at freeze are the tile's 61.344 x 117.72 um (58% of the scan
@@ -114,32 +110,32 @@ Closed:
 Open:
 
 - Flat timing across the hierarchy: setup -65.7 ps at SS on 9 endpoints
-  (-174.4 ps), hold -0.3 ps at FF on 6 (runs/17). The scan inputs are
-  taken up by commit 5272088's pin move and the freeze paths by commit
-  36894d1's margin, neither yet in a make signoff run. The next make
-  signoff rebuilds both levels from the tile's floorplan on (about 7.5
-  hours here), so it must start at the beginning of a session and keep its
-  build folder.
-- The ECO's hold repair reads setup slack before the ECO route, so a path
-  through a new long wire repeater reads too fast (runs/17's trial).
+  and hold -0.3 ps at FF on 6 (runs/17). The scan pin move, the derated
+  tile views, the 22 ps tile margin and the flat check's port register
+  take these up, but no make signoff has built them together yet.
+- The tile's setup after the scan pin move is +1.6 ps at SS, on the
+  direction input's paths into the delay-line clear (runs/19 reads what
+  limits them). It passes, and nothing was changed for it.
+- The tile's views still read setup into the tile 8 to 22 ps better than
+  flat timing, from the slew at the tile's pins, which a check of one value
+  does not follow. The ECO's 22 ps margin covers it.
+- The pre-emptive clearing of the ECO route has not yet been through a
+  route; the retry on a named pin stays behind it, and ECO_CLEAR_PINS is
+  only a way to save that retry.
 - The mutant check passes with one survivor at each level, 107 in the top
   (`u_engine.corr_write` stuck at 0 in the logic of
   `u_engine.corr_read_group_q`) and 108 in the tile (`u_taps.rst` stuck at 0
   in the clock enable of FIR set 9). Neither can change an output of the
   top, as the verification notes argue in their section Mutant survivors,
-  so the bench has no test for them.
-- The ECO route's first attempt stops on DRT-1231 in some builds (a scan
-  enable pin in runs/09, runs/10, runs/14 and runs/16's stopped build),
-  which costs 15 to 40 minutes before the second attempt. A pin known from
-  an earlier build of the same database can be given in ECO_CLEAR_PINS, as
-  in runs/16 and runs/17.
+  so the bench has no test for them. The tile has no bench of its own, so
+  108 shows at the tile's own ports but not through the top.
 
 ## Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +19.5 ps (sign-off); top +9.1 ps (sign-off in make signoff, 022d2fb flow); flat across the hierarchy -65.7 ps on 9 endpoints | runs/04, runs/17 |
-| hold | 8 ps uncertainty, SS and FF | tile +5.6 ps at FF (sign-off); top +2.3 ps at FF, passes in both modes at every corner (sign-off in make signoff, 022d2fb flow); flat -0.3 ps at FF on 6 port inputs | runs/04, runs/17 |
+| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 build; +19.5 ps before the scan pin move); top +9.1 ps (sign-off in make signoff, 022d2fb flow); flat across the hierarchy -65.7 ps on 9 endpoints | runs/18, runs/17 |
+| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 build); top +2.3 ps at FF, passes in both modes at every corner (sign-off in make signoff, 022d2fb flow); flat -0.3 ps at FF on 6 port inputs | runs/04, runs/17 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
