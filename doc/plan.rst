@@ -466,10 +466,11 @@ feeder strip, the tile row, the spine and the SRAM band.
   checks, so the OCV is counted once. On runs/17's tile and top, flat timing
   minus the top's own timing on the paths into the tiles went from -30.4,
   -39.8 and -37.2 ps at SS (freeze, direction, tap bus) to -15.7, -13.6 and
-  -21.5 ps (runs/19). The rest follows the slew at the tile's pins, 12 to
-  240 ps at SS, which a check of one value, written at ideal edges, cannot
-  follow. While the ECO edits, the tiles' clock pins therefore carry 22 ps
-  more setup uncertainty than the clock.
+  -21.5 ps, and on runs/18's from -44.7, -44.7 and -32.4 ps to -26.5, -17.4
+  and -16.8 ps (runs/19). The rest follows the slew at the tile's pins, 12
+  to 240 ps at SS, which a check of one value, written at ideal edges,
+  cannot follow. While the ECO edits, the tiles' clock pins therefore carry
+  27 ps more setup uncertainty than the clock.
 
 Sizes
 ~~~~~

@@ -236,10 +236,11 @@ TOP_SKEW_HOLD_COST ?= 16
 # 20 and 15 ps to spare for the wires that the ECO route changes.
 TOP_ECO_SKEW_LIMIT ?= 80
 TOP_PORT_SKEW_ROOM ?= 30
-# Flat timing minus the tile's derated Liberty view on runs/17's build
-# (runs/19): -15.7 ps for the freeze, -13.6 ps for the direction and
-# -21.5 ps for the tap bus, from the slew at the tile's pins.
-TOP_TILE_SETUP_MARGIN ?= 22
+# Flat timing minus the tile's derated Liberty view at SS (runs/19): on
+# runs/17's build -15.7 ps for the freeze, -13.6 ps for the direction and
+# -21.5 ps for the tap bus, on runs/18's -26.5, -17.4 and -16.8 ps, from the
+# slew at the tile's pins.
+TOP_TILE_SETUP_MARGIN ?= 27
 
 $(TOP_STAMPS)/5_3_extract.stamp: $(TOP_STAMPS)/5_2_route.stamp FORCE
 	$(call run_stage,5_3_extract,$(TOP),$(TOP)/5_2_route.odb $(TOP_VIEWS) flow/extract.tcl $(FLOW_COMMON) $(TOP_SDC),\

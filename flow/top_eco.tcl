@@ -216,7 +216,7 @@ report_clock_arrivals $reports/${name}_balanced_clock.txt
 read_constraints
 
 # TILE BOUNDARY MARGIN
-# Flat timing reads the paths from top registers into the tiles up to 22 ps
+# Flat timing reads the paths from top registers into the tiles up to 27 ps
 # worse than the tile's Liberty view (runs/19), since the view's checks are
 # written at ideal edges and the tile's pins see up to 240 ps of slew. The
 # edits below see the tiles' clock pins with TILE_SETUP_MARGIN_PS more setup
