@@ -69,8 +69,23 @@ tap_q setup    -37.2          -21.5         -27.7          -18.9
 tap_q hold     -13.2          +5.3          -4.6           +6.2
 =============  =============  ============  =============  ============
 
-The view now reads hold more pessimistically than flat timing and setup
-still 8 to 22 ps better. The rest of the setup gap is the slew at the
+The same comparison on runs/18's build (the tile after the scan pin move,
+its views written again with this stage; flat sessions of runs/18's make
+signoff):
+
+=============  =============  ============  =============  ============
+paths from     SS, old view   SS, new view  FF, old view   FF, new view
+=============  =============  ============  =============  ============
+frz_q setup    -44.7          -26.5         -33.3          -23.0
+frz_q hold     -15.4          -2.2          -6.4           +1.4
+dir_q setup    -44.7          -17.4         -30.3          -13.3
+dir_q hold     -5.4           +11.4         +1.8           +11.6
+tap_q setup    -32.4          -16.8         -26.5          -17.7
+tap_q hold     -12.8          +5.6          -4.4           +6.4
+=============  =============  ============  =============  ============
+
+The view now reads hold more pessimistically than flat timing, but for
+the freeze at SS (2.2 ps), and setup still 8 to 27 ps better. The rest of the setup gap is the slew at the
 tile's pins, which the view's single check value, written at ideal edges,
 does not follow. At SS the top drives the tile's pins with 12 to 240 ps of
 slew (median 102 ps on ``frz``, 130 on ``dir``, 75 on the tap data), and
@@ -79,7 +94,11 @@ slew (median 102 ps on ``frz``, 130 on ``dir``, 75 on the tap data), and
 -6.3 and -11.1 ps, but read the tap bus's hold 7.4 ps better than flat
 timing, so it was not kept: a view that is optimistic on hold would hide
 misses that the top cannot see. The ECO's margin on the tiles' clock pins
-drops from 40 ps to 22 ps, which covers the largest gap in the table.
+drops from 40 ps to 27 ps, the largest gap on either build (the freeze on
+runs/18's). Trial B below ran with 22 ps, the largest gap on runs/17's
+build, before runs/18's figures were in. The freeze's hold at SS reads
+2.2 ps better in the view than flat on runs/18's build, on paths with
+330 ps of hold to spare.
 
 On runs/17's routed top, the ECO with the new view, the 22 ps margin and
 the hold margin of 4 ps (trial B) read setup at SS -70.6 ps once the margin was set and -24.6 ps
@@ -134,6 +153,13 @@ the top's own timing) and setup at -64.9 ps (-65.7 before), still on the
 north-edge scan inputs and the freeze into ``u_tile0``. The flat sessions
 in shift mode were not run again here.
 
+On runs/18's build, whose make signoff ran the old flat check, flat hold
+at FF was -1.7 ps on ``lb_data[7]`` into ``u_engine.upd_pilot[7]``, with the
+port reference on a register of ``u_tile1``, against +1.4 ps in the top's
+own timing. The new check on the same netlists reads +1.4 ps::
+
+    PASS timing flat func FF: setup WNS 125.2 ps, hold WNS 1.4 ps
+
 Hold buffers behind new repeaters
 ---------------------------------
 
@@ -156,7 +182,12 @@ again with none left over.
 
 Neither trial was routed. Trial A's ECO route was stopped after 15
 minutes, since with runs/18's build routing beside it the two ECO routes
-(about 24 GB each) would not fit in memory.
+(about 24 GB each) would not fit in memory. Started again beside runs/18's
+sign-off, with the clearing of the next section and no named pin, it was
+killed by the kernel for memory 4 minutes into its first pass (17.7 GB;
+its OOM score had been raised so that the sign-off would not be the one
+killed). So the trial's case, ``smp_in_valid`` into ``in_data_q[97]``, has
+not been timed on a route with this rule.
 
 DRT-1231
 --------

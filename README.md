@@ -30,20 +30,23 @@ one session and resumed in the next on its kept build folder (runs/18).
 - The top `xpc_top` gives **SIGNOFF PASS** on the build of runs/17: setup
   +9.1 ps at SS, hold +2.3 ps at FF, and DRC, LVS, IR drop, equivalence,
   gate-level simulation, coverage and mutants all pass. The tile is timed
-  there by its Liberty view. The 37430e0 build had not reached the top's
-  sign-off when this was written.
-- The design as a whole is **not signed off**. On runs/17's build the
+  there by its Liberty view. On the 37430e0 build the top's sign-off fails
+  on setup alone, -11.7 ps at SS on 5 endpoints (`lb_data[124]` into the
+  pilot table, whose capture clock runs early), with hold +1.7 ps at FF
+  (runs/18). The miss stands in signoff/pending.
+- The design as a whole is **not signed off**. On the 37430e0 build the
   project's flat timing, which puts the tile's netlist and SPEF into every
-  instance, misses setup by 65.7 ps at SS on 9 endpoints (scan inputs over
-  the tiles and `frz_q` into `u_tile0`'s clock gates) and hold by 0.3 ps at
-  FF on 6 port inputs. Scan shift through every chain, four-state reset,
-  skew across the hierarchy (48.3 ps at SS), SLVT share and the tile's
-  utilization pass.
+  instance, misses setup by 12.5 ps at SS on 7 endpoints (the same
+  `lb_data` paths, and `frz_q` into `u_tile0` at -2.0 ps) and hold by 1.7
+  ps at FF on 2 port inputs, which the top's own timing reads at +1.4 ps.
+  The scan inputs, -65.7 ps on runs/17's build, no longer miss. Scan shift
+  through every chain, four-state reset and skew across the hierarchy
+  (67.7 ps at SS) pass (runs/18).
 - Commits 69a3354 to 775fa32 come after the 37430e0 build and have had no
   make signoff run. They write the 5% OCV into the tile's setup and hold
   checks, which took flat timing minus the top's own timing on the paths
   into the tiles from -30 to -40 ps to -14 to -22 ps at SS on runs/17's
-  build, and lower the ECO's tile margin from 40 to 22 ps; they time the
+  build, and lower the ECO's tile margin from 40 to 27 ps; they time the
   top's ports in flat timing from the register that the top's own timing
   chooses, which gave flat hold at FF +2.3 ps, as sign-off reads it; they
   keep the ECO's hold buffers off paths through its new repeaters; and they
@@ -109,16 +112,19 @@ Closed:
 
 Open:
 
-- Flat timing across the hierarchy: setup -65.7 ps at SS on 9 endpoints
-  and hold -0.3 ps at FF on 6 (runs/17). The scan pin move, the derated
-  tile views, the 22 ps tile margin and the flat check's port register
-  take these up, but no make signoff has built them together yet.
+- The top's setup on the 37430e0 build, -11.7 ps at SS on the loopback
+  port's paths into the pilot table, and flat timing's -12.5 ps on the
+  same paths (runs/18). In runs/17's build the same paths passed.
+- Flat timing's hold at FF, -1.7 ps on the 37430e0 build: the flat check
+  of commit c9391cc reads +1.4 ps on the same netlists, but no make
+  signoff has run it yet. The derated tile views and the 27 ps tile margin
+  are not built either.
 - The tile's setup after the scan pin move is +1.6 ps at SS, on the
   direction input's paths into the delay-line clear (runs/19 reads what
   limits them). It passes, and nothing was changed for it.
-- The tile's views still read setup into the tile 8 to 22 ps better than
+- The tile's views still read setup into the tile 8 to 27 ps better than
   flat timing, from the slew at the tile's pins, which a check of one value
-  does not follow. The ECO's 22 ps margin covers it.
+  does not follow. The ECO's 27 ps margin covers the largest gap seen.
 - The pre-emptive clearing of the ECO route has not yet been through a
   route; the retry on a named pin stays behind it, and ECO_CLEAR_PINS is
   only a way to save that retry.
@@ -134,12 +140,12 @@ Open:
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 build; +19.5 ps before the scan pin move); top +9.1 ps (sign-off in make signoff, 022d2fb flow); flat across the hierarchy -65.7 ps on 9 endpoints | runs/18, runs/17 |
-| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 build); top +2.3 ps at FF, passes in both modes at every corner (sign-off in make signoff, 022d2fb flow); flat -0.3 ps at FF on 6 port inputs | runs/04, runs/17 |
+| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 build; +19.5 ps before the scan pin move); top +9.1 ps (sign-off in make signoff, 022d2fb flow), -11.7 ps on 5 endpoints on the 37430e0 build; flat across the hierarchy -12.5 ps on 7 endpoints (37430e0 build) | runs/18, runs/17 |
+| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 build); top +2.3 ps at FF, passes in both modes at every corner (sign-off in make signoff, 022d2fb flow), +1.7 ps on the 37430e0 build; flat -1.7 ps at FF on 2 port inputs (37430e0 build), +1.4 ps with the flat check of c9391cc | runs/18, runs/17, runs/19 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
-| clock skew | 100 ps across the hierarchy | 48.3 ps at SS on timed paths across both levels, routed and extracted (insertion 507.1 to 663.5 ps); sign-off's port skew passes | scripts/clock_skew.tcl, runs/17 |
+| clock skew | 100 ps across the hierarchy | 67.7 ps at SS on timed paths across both levels, routed and extracted (insertion 506.0 to 679.1 ps, 37430e0 build; 48.3 ps on runs/17's); sign-off's port skew passes | scripts/clock_skew.tcl, runs/18 |
 | floorplan | 2:1, samples south, loopback north, bus west to east | 524.88 x 262.44 um, pin sides checked | scripts/check_floorplan.tcl |
 | tile utilization | 58% at start | 58.0% (61.344 x 117.72 um) | scripts/check_floorplan.tcl, scripts/tile_utilization.tcl |
 | plain channels | at most 12 um | 2.59 um between tiles, 11.23 um in the middle | flow/top_floorplan.tcl report |
