@@ -76,7 +76,16 @@ hold +2.5 ps at FF. The top's sign-off then failed on setup alone::
           u_engine.upd_pilot[77]$_SDFFE_PN0P_/D; 5 of 23862 endpoints
           miss, by 0.02237 ns in all
 
-Hold at FF is +1.7 ps. Four of the five misses are ``lb_data[124]`` into the
+Every other check passed: DRC (4,780 s, the longest), LVS, routing, IR
+drop (0.33% on VDD and on VSS), power (186.4 mW), equivalence, gate-level
+simulation, coverage, mutants (survivor 107) and the die area goal
+(137,750 um2 against 137,750). The run ended::
+
+    SIGNOFF FAIL xpc_top (not signed off): 28 passed; failed: slack;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+and make signoff ended ``signoff: failed: xpc_top flat-timing``. Hold at
+FF is +1.7 ps. Four of the five misses are ``lb_data[124]`` into the
 pilot table, the fifth the inverter's ``seed_q[0]`` (-1.2 ps). The loopback
 port's path runs through the configuration decode (three OR gates and a
 buffer to 50 loads, 295 ps in all), and its capture register is clocked at

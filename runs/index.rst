@@ -55,6 +55,7 @@ top ECO trial 13       trial    top     final (flow report)   -10.3      -15    
 tile route 3           37430e0  tile    sign-off (PASS)       +1.6       0            +5.5 FF          0         0     5,037 / 38,934         18-south-scan-pins.rst
 top route 13           37430e0  top     detailed route        -46.1      -687         +4.5 SS          0         0     extracted, before ECO  18-south-scan-pins.rst
 top route 13 ECO       37430e0  top     ECO stage             -2.3       -3.5         103 buffers      0               94 skew buffers        18-south-scan-pins.rst
+top route 13 sign-off  37430e0  top     sign-off (FAIL)       -11.7      -22.4        +1.7 FF          0         0     84,458 / 62,252        18-south-scan-pins.rst
 top ECO trial 14       bbd9fec  top     ECO stage, no route   -23.5      -23.5        354 buffers                      old view, 40 ps        19-closing-fixes.rst
 top ECO trial 15       bbd9fec  top     ECO stage, no route   -24.6      -24.6        122 buffers                      derated view, 22 ps    19-closing-fixes.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================
