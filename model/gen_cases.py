@@ -132,18 +132,16 @@ def beat_values(beats):
 
 # SCENARIOS
 
-def loop_errors(values, corrections, calibrator, direction, elements, excluded):
+def loop_errors(values, applied, calibrator, direction, elements, excluded):
     before = 0.0
     after = 0.0
-    taps = 0.0
     for e in elements:
         for b in range(BINS):
             if (e, b) in excluded:
                 continue
-            before = max(before, model.loop_error(values[e][b], model.bfp_value(corrections[e][b]), direction))
-            after = max(after, model.loop_error(values[e][b], model.bfp_value(calibrator.corrections[direction][e][b]), direction))
-            taps = max(taps, model.loop_error(values[e][b], model.tap_values(calibrator.taps[direction][e], b), direction))
-    return [model.decibels(error) for error in (before, after, taps)]
+            before = max(before, model.loop_error(values[e][b], model.tap_values(applied[e], b), direction))
+            after = max(after, model.loop_error(values[e][b], model.tap_values(calibrator.taps[direction][e], b), direction))
+    return [model.decibels(error) for error in (before, after)]
 
 
 def exponent_report(calibrator, direction, captured, pilots, element):
@@ -178,7 +176,7 @@ def run_scenario(scenario, out, taps, log):
         responses = [hardware_responses(firs) for firs in hardware[direction]]
         values = [response_values(rows) for rows in responses]
         pilots = [rng.below(4) for _ in range(BINS)]
-        corrections = [list(row) for row in calibrator.corrections[direction]]
+        applied = list(calibrator.taps[direction])
 
         # Residuals
         captured = []
@@ -188,7 +186,7 @@ def run_scenario(scenario, out, taps, log):
                 if e in scenario.open_loop:
                     entries = scenario.open_loop[e](responses[e], b)
                 else:
-                    entries = model.loop_residual(responses[e][b], RESPONSE_BITS, corrections[e][b], direction)
+                    entries = model.loop_residual(responses[e][b], RESPONSE_BITS, applied[e], b, direction)
                 if (e, b) in update.faults:
                     entries = update.faults[(e, b)](entries)
                 row.append(model.capture(entries, pilots[b]))
@@ -227,10 +225,10 @@ def run_scenario(scenario, out, taps, log):
 
         # Report
         enabled = [e for e in range(ELEMENTS) if (update.mask >> e) & 1 and e not in scenario.open_loop]
-        before, after, with_taps = loop_errors(values, corrections, calibrator, direction, enabled, update.faults)
-        log("%s u%d %-8s mask %04x  cal_error %d  residual %6.1f dB before, %6.1f dB after, %6.1f dB with taps, %d outputs saturate" % (
+        before, after = loop_errors(values, applied, calibrator, direction, enabled, update.faults)
+        log("%s u%d %-8s mask %04x  cal_error %d  residual %6.1f dB before, %6.1f dB after, %d outputs saturate" % (
             scenario.name, k, ("downlink", "uplink")[direction], update.mask, calibrator.error,
-            before, after, with_taps, saturated,
+            before, after, saturated,
         ))
         for element in sorted(scenario.open_loop):
             log("    " + exponent_report(calibrator, direction, captured, pilots, element))

@@ -307,6 +307,12 @@ def fit_taps(corrections, taps=TAPS):
     return [[round_tap(acc) for acc in row] for row in project(smoothed, taps)]
 
 
+# Q2.10 taps on Q1.14 twiddles put one at 2^24, and the start exponent of 4
+# lifts that to the unit of the BFP word.
+def tap_response(firs, b):
+    return normalize([frequency_response(fir, b, 14) for fir in firs], 4)
+
+
 def identity_taps(taps=TAPS):
     firs = []
     for fir in range(FIRS):
@@ -416,12 +422,13 @@ def unpack_measurement_beat(word):
 
 # LOOPBACK MEASUREMENT
 
-def loop_residual(response, response_bits, correction, direction):
+def loop_residual(response, response_bits, firs, b, direction):
+    applied = [frequency_response(fir, b) for fir in firs]
     if direction == DOWNLINK:
-        product = matrix_product(response, correction.entries)
+        product = matrix_product(response, applied)
     else:
-        product = matrix_product(correction.entries, response)
-    shift = response_bits + 14 - correction.exponent
+        product = matrix_product(applied, response)
+    shift = response_bits + CIRCLE_BITS + bitlen(UNIT_TAP) - 1 - 14
     return [(rhe(i, shift), rhe(q, shift)) for i, q in product]
 
 
@@ -567,8 +574,13 @@ class Calibrator:
                 else:
                     corrections.append(update_correction(stored[b], inverse, direction))
 
-            self.corrections[direction][e] = corrections
-            self.taps[direction][e] = fit_taps(corrections, self.taps_per_fir)
+            taps = fit_taps(corrections, self.taps_per_fir)
+            self.taps[direction][e] = taps
+
+            # The loopback sees the taps, not the per-bin correction, so the
+            # taps' response is stored. Any part of the correction that the fit
+            # drops would otherwise grow with every update.
+            self.corrections[direction][e] = [tap_response(taps, b) for b in range(BINS)]
 
         if singular_bins:
             self.error = 1
@@ -641,51 +653,64 @@ def check_inverse():
     return failures[:3], "%d matrices, worst error %.2e of the condition number" % (tested, worst)
 
 
-SELFTEST_HARDWARE = [
-    [(70000, 12000), (1500, -900)],
-    [(4000, 3000), (-2500, 1800), (900, 1200)],
-    [(-3500, 2000), (2200, 2600), (0, 0)],
-    [(60000, -15000), (0, 0)],
-]
+LOOP_UPDATES = 120
+LOOP_MASK = 0x8001
+LOOP_TOLERANCE = 2.0 ** -9      # two LSBs of a Q2.10 tap
 
-SELFTEST_DRIFT = [
-    [(-1200, 800), (0, 0)],
-    [(1500, -1000), (600, 700), (0, 0)],
-    [(-900, -1300), (0, 0), (400, -300)],
-    [(1000, 1100), (-500, 0)],
-]
+
+def integer_fir(coefficients, bits):
+    return [(round(c * (1 << bits)), 0) for c in coefficients]
+
+
+# Echoes at 7 and 13 samples, so no 4-tap FIR inverts the response exactly
+def echo_hardware(e, bits):
+    echo = [1] + [0] * 6 + [0.05] + [0] * 5 + [0.025]
+    return [
+        integer_fir([(0.9 + 0.01 * e) * c for c in echo], bits),
+        integer_fir([0, 0.05], bits),
+        integer_fir([0.03], bits),
+        integer_fir([1.1 * c for c in echo], bits),
+    ]
 
 
 def check_closed_loop():
-    # The hardware drifts between updates, so the correction no longer
-    # commutes with it and the order of the update matters.
-    response_bits = 16 + CIRCLE_BITS
+    hardware_bits = 16
+    response_bits = hardware_bits + CIRCLE_BITS
+    elements = [e for e in range(ELEMENTS) if (LOOP_MASK >> e) & 1]
+    responses = {e: [[frequency_response(fir, b) for fir in echo_hardware(e, hardware_bits)] for b in range(BINS)] for e in elements}
+    values = {e: [[complex(*h) / 2.0 ** response_bits for h in row] for row in responses[e]] for e in elements}
+
     failures = []
     figures = []
-    for direction in (DOWNLINK, UPLINK):
+    for direction, name in ((DOWNLINK, "downlink"), (UPLINK, "uplink")):
         calibrator = Calibrator()
-        stored = calibrator.corrections[direction]
+        applied = calibrator.taps[direction]
         errors = []
-        for update in range(3):
-            hardware = [
-                [cadd(tap, (update * step[0], update * step[1])) for tap, step in zip(fir, drift)]
-                for fir, drift in zip(SELFTEST_HARDWARE, SELFTEST_DRIFT)
-            ]
-            responses = [[frequency_response(fir, b) for fir in hardware] for b in range(BINS)]
-            values = [[complex(*h) / 2.0 ** response_bits for h in row] for row in responses]
-
+        for update in range(LOOP_UPDATES):
             pilots = [(7 * b + update) % 4 for b in range(BINS)]
-            captured = [
-                [capture(loop_residual(responses[b], response_bits, stored[e][b], direction), pilots[b]) for b in range(BINS)]
-                for e in range(ELEMENTS)
-            ]
-            calibrator.update(direction, captured, pilots, 0x0003)
-            errors.append(max(loop_error(values[b], bfp_value(stored[e][b]), direction) for e in range(2) for b in range(BINS)))
+            captured = [None] * ELEMENTS
+            for e in elements:
+                captured[e] = [
+                    capture(loop_residual(responses[e][b], response_bits, applied[e], b, direction), pilots[b])
+                    for b in range(BINS)
+                ]
+            calibrator.update(direction, captured, pilots, LOOP_MASK)
+            errors.append(max(loop_error(values[e][b], tap_values(applied[e], b), direction) for e in elements for b in range(BINS)))
 
-        figures.append(" ".join("%.1f" % decibels(error) for error in errors))
-        if max(errors) > 2.0 ** -10:
-            failures.append("direction %d" % direction)
-    return failures, "residual after each update, downlink %s dB, uplink %s dB" % tuple(figures)
+        worse = [k for k, error in enumerate(errors, 1) if error > errors[0] + LOOP_TOLERANCE]
+        if worse:
+            worst = max(worse, key=lambda k: errors[k - 1])
+            failures.append("%s: %.4f after the first update, %.4f after update %d, %.4f after update %d" % (
+                name, errors[0], errors[worse[0] - 1], worse[0], errors[worst - 1], worst))
+        if calibrator.error:
+            failures.append("%s: singular residual" % name)
+
+        exponents = [matrix.exponent for matrix in calibrator.corrections[direction][0]]
+        shown = " ".join("%.4f" % errors[k - 1] for k in (1, 50, 100, LOOP_UPDATES))
+        figures.append("%s %s, E %d to %d" % (name, shown, min(exponents), max(exponents)))
+
+    detail = "worst entry of HF - I or FH - I after updates 1, 50, 100, %d and element 0's correction exponents: %s" % (LOOP_UPDATES, "; ".join(figures))
+    return failures, detail
 
 
 def check_fir():
