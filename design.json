@@ -14,6 +14,7 @@
     "rtl/xpc_eng_dadda.sv",
     "rtl/xpc_eng_invert.sv",
     "rtl/xpc_eng_proj.sv",
+    "rtl/xpc_eng_response.sv",
     "rtl/xpc_eng_smooth.sv",
     "rtl/xpc_engine.sv",
     "rtl/xpc_feeder_in.sv",

@@ -63,7 +63,9 @@ module xpc_engine
 
   logic                  update_end;
   logic                  bcast_done;
+  logic                  bcast_over_q;
   logic                  identity_done;
+  logic                  writeback_busy;
 
   // UPDATE SEQUENCE
   assign update_end = update_q & (phase_q == 4'd1) & slot_valid_q[7] & (slot_bin_q[7] == 10'd1023);
@@ -134,9 +136,19 @@ module xpc_engine
     end else if (upd_start && idle_q) begin
       busy_q <= 1'b1;
       idle_q <= 1'b0;
-    end else if (bcast_done) begin
+    end else if ((bcast_done || bcast_over_q) && !writeback_busy) begin
       busy_q <= 1'b0;
       idle_q <= 1'b1;
+    end
+  end
+
+  // The last element's write-back can outlast the broadcast, and the next
+  // update must not start before it ends.
+  always_ff @(posedge clk) begin
+    if (rst || (upd_start && idle_q)) begin
+      bcast_over_q <= 1'b0;
+    end else if (bcast_done) begin
+      bcast_over_q <= 1'b1;
     end
   end
 
@@ -306,6 +318,66 @@ module xpc_engine
   assign park_elem = park_late ? slot_bin_q[7][9:6] : slot_bin_q[6][9:6];
   assign park_fir = park_late ? 2'd3 : 2'(phase_q[3:1] - 3'd5);
 
+  // STAGE 7, WRITE-BACK OF THE TAPS' RESPONSE
+  // The stored correction becomes the response of the taps just fitted, so
+  // that the next update of this direction multiplies its inverse into what
+  // the tiles apply. Element e is written during element e + 1's bins, one
+  // bin per slot: the response starts at phase 2 and its result is written
+  // at phase 0 two slots later, both free phases of the correction SRAMs.
+  logic [FIR_SET_BITS-1:0] fit_q [4];
+  logic                    writeback_run_q;
+  logic [3:0]              writeback_elem_q;
+  logic [5:0]              writeback_bin_q;
+  logic [10:0]             writeback_stage_q [2];   // {valid, element, bin} of the slot's start
+  logic                    response_start;
+  logic                    response_write;
+  logic [BFP-1:0]          response;
+
+  always_ff @(posedge clk) begin
+    if (park) begin
+      fit_q[park_fir] <= park_word;
+    end
+  end
+
+  assign response_start = writeback_run_q & (phase_q == 4'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writeback_run_q <= 1'b0;
+    end else if (park_late && mask_q[park_elem]) begin
+      writeback_run_q <= 1'b1;
+      writeback_elem_q <= park_elem;
+      writeback_bin_q <= '0;
+    end else if (response_start) begin
+      writeback_bin_q <= writeback_bin_q + 6'd1;
+      if (writeback_bin_q == 6'd63) begin
+        writeback_run_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writeback_stage_q[0] <= '0;
+      writeback_stage_q[1] <= '0;
+    end else if (phase_q == 4'd2) begin
+      writeback_stage_q[0] <= {response_start, writeback_elem_q, writeback_bin_q};
+      writeback_stage_q[1] <= writeback_stage_q[0];
+    end
+  end
+
+  assign response_write = writeback_stage_q[1][10] & (phase_q == 4'd0);
+  assign writeback_busy = writeback_run_q | writeback_stage_q[0][10] | writeback_stage_q[1][10];
+
+  xpc_eng_response u_response (
+    .clk   (clk),
+    .rst   (rst),
+    .start (response_start),
+    .bin   (writeback_bin_q),
+    .firs  ({fit_q[3], fit_q[2], fit_q[1], fit_q[0]}),
+    .z     (response)
+  );
+
   // BROADCAST
   logic                    bcast_read;
   logic [3:0]              bcast_elem;
@@ -388,6 +460,7 @@ module xpc_engine
   logic           corr_write;
   logic [1:0]     corr_group;
   logic [7:0]     corr_word;
+  logic [BFP-1:0] corr_data;
   logic [1:0]     corr_read_group_q [3];
 
   always_comb begin
@@ -395,9 +468,16 @@ module xpc_engine
     corr_write = 1'b0;
     corr_group = smooth_elem[3:2];
     corr_word = {smooth_elem[1:0], window_bin};
+    corr_data = product;
     if (sweep_q) begin
       corr_write = 1'b1;
       corr_word = sweep_addr_q;
+      corr_data = IDENTITY;
+    end else if (response_write) begin
+      corr_write = 1'b1;
+      corr_group = writeback_stage_q[1][9:8];
+      corr_word = writeback_stage_q[1][7:0];
+      corr_data = response;
     end else if (slot_valid_q[1] && phase_q == 4'd1) begin
       corr_group = product_elem[3:2];
       corr_word = {product_elem[1:0], slot_bin_q[1][5:0]};
@@ -414,7 +494,7 @@ module xpc_engine
     assign ram_req[4+ram] = sweep_q | (corr_req & (corr_group == 2'(ram % 4)) & (direction_q == 1'(ram / 4)));
     assign ram_we[4+ram] = corr_write;
     assign ram_addr[4+ram] = corr_word;
-    assign ram_wdata[4+ram] = sweep_q ? 128'(IDENTITY) : 128'(product);
+    assign ram_wdata[4+ram] = 128'(corr_data);
   end
 
   always_ff @(posedge clk) begin

@@ -120,7 +120,7 @@ module xpc_lb_rx (
     end
   end
 
-  assign lb_ready = ready_q;
+  assign lb_ready = ready_q & ~rst;
 
   // MEASUREMENT
   always_ff @(posedge clk) begin
