@@ -2,8 +2,10 @@ kolguyev-xpc interface
 ======================
 
 All ports are synchronous to the rising edge of ``clk``. A valid/ready port
-transfers a beat at an edge where both are high. Ready outputs and every other
-output come straight from registers, or from an AND or OR of registers.
+transfers a beat at an edge where both are high. A source may change or
+withdraw a beat that has not been taken. The block holds an output beat, with
+``smp_out_first``, until it is taken. Ready outputs and every other output come
+straight from registers, or from an AND or OR of registers.
 
 Top-level ports
 ---------------
@@ -84,7 +86,8 @@ Measurement payload
 
 A measurement carries 1,024 payload beats. Beat j holds element ``j / 64``,
 bin ``j mod 64``, as the 2x2 residual matrix of that element and bin, 16-bit
-I and Q with a unit residual at 16384.
+I and Q with a unit residual at 16384. Bin b lies at b/64 of the sample rate,
+so bins 32 to 63 are the negative frequencies (the FFT's order).
 
 ========  =========================================
 bits      field
@@ -102,8 +105,9 @@ Configuration payload
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each payload beat writes one register: bits 127:120 are the address and bits
-63:0 the data. Bits 119:64 are ignored. A write to an unknown address is
-dropped and sets ``cal_error``.
+63:0 the data. Bits 119:64 are ignored, and so are data bits outside a
+register's field. A write to an unknown address is dropped and sets
+``cal_error``.
 
 =======  ================  ==========  ===========  ======================================
 address  register          bits        reset        takes effect
@@ -142,6 +146,11 @@ cycle after a measurement's last beat until the last tap burst of its update.
 - a configuration write to an unknown address,
 - a singular bin of an enabled element.
 
+``cal_error`` is high from the cycle after the edge that takes a loopback beat
+raising it (the last beat, for a measurement of the wrong length), and from
+the second cycle after the edge that takes a misframed sample beat. A singular
+bin raises it during the update, before ``cal_busy`` falls.
+
 Requests that meet
 ------------------
 
@@ -168,8 +177,9 @@ measurement during an update or broadcast       header accepted, payload held of
                                                 broadcast is done
 measurement with update enable clear            payload accepted and discarded
 update enable cleared during an update          the update and its broadcast complete
-``smp_in_first`` on a beat other than beat 0    held until tile 0 is free, then taken as
-                                                beat 0, delay lines cleared, ``cal_error`` set
+``smp_in_first`` on a beat other than beat 0    held as the specification, section Feeder,
+                                                gives, then taken as beat 0, delay lines
+                                                cleared, ``cal_error`` set
 ==============================================  ==============================================
 
 Tile ports

@@ -85,14 +85,16 @@ one-hot valid to tile k, where k is its beat number.
 - A beat without ``smp_in_first`` while beat 0 is expected is still taken as
   beat 0, and ``cal_error`` is set.
 - A beat with ``smp_in_first`` set while another beat is expected is held in
-  ``in_q``, and ``smp_in_ready`` stays low, until tile 0 has finished its
-  schedule (eight unfrozen cycles after its last beat). It is then sent as beat
-  0 and the count restarts from it. Where the broken frame had gaps, the hold
-  lasts until beat k of the new frame cannot reach tile k within eight
-  unfrozen cycles of the broken frame's beat k, for every k. ``cal_error`` is set, and each tile clears
-  its delay lines when it receives its next beat, so no sample of the broken
-  frame reaches the new frame's outputs. The beats of the broken frame that
-  were never sent produce no output.
+  ``in_q``, with ``smp_in_ready`` low, until beat k of the new frame,
+  following it at one beat a cycle, would leave ``in_q`` at least eight
+  unfrozen cycles after beat k of the broken frame did, for every k that the
+  broken frame sent. This keeps the new frame from overtaking a tile's
+  schedule. ``smp_in_ready`` rises in the cycle after the held beat leaves
+  ``in_q``. The held beat is sent as beat 0 and the count restarts from it.
+  ``cal_error`` is set, and each tile clears its delay lines when it receives
+  its next beat, so no sample of the broken frame reaches the new frame's
+  outputs. The beats of the broken frame that were never sent produce no
+  output.
 
 Tiles
 ~~~~~
@@ -217,8 +219,16 @@ starts until ``dir_q`` has loaded it. The decision reads no ``tdd_dir`` of its
 own cycle, because that input arrives 450 ps into the cycle and the decision
 enables about 400 registers of the broadcast (at N = 4). A beat's schedule
 reads taps for eight unfrozen cycles after it latched its bank, so no beat
-reads a half-written FIR set. The identity write after reset is exempt, because no beat
-is in a tile while the ports are not ready.
+reads a half-written FIR set. The identity write after reset is exempt,
+because no beat is in a tile while the ports are not ready.
+
+Together these rules hold up the broadcast's bursts, and with them
+``cal_busy`` and any held-off loopback payload, while the sample path is
+frozen (by ``tdd_hold`` or a skid buffer short of room) and, before a burst
+starts, while a direction change waits for ``dir_q``. Since ``dir_q`` loads
+only with beat 0 on the distribution bus or on an empty path with beat 0
+next, a stream paused mid-frame after a ``tdd_dir`` change holds the
+broadcast until its next beat 0.
 
 Calibration path
 ----------------
@@ -240,11 +250,13 @@ up to its last beat, no update runs and ``cal_error`` is set.
   header is accepted, the payload is accepted and discarded.
 - Otherwise the payload is held off with ``lb_ready`` low until the previous
   update and its broadcast have finished, because the capture SRAMs hold the
-  parked taps until then.
-- A configuration packet is accepted at any time outside reset. The pilot table
-  and the element enable mask are staged and copied into the engine when an
-  update starts. Update enable and error clear take effect when the packet's
-  last beat is accepted.
+  parked taps until then. ``lb_ready`` rises in the cycle after ``cal_busy``
+  falls.
+- Outside reset and initialization a configuration packet is never held off,
+  but it waits behind a measurement whose payload is held off. The pilot
+  table and the element enable mask are staged and copied into the engine
+  when an update starts. Update enable and error clear take effect when the
+  packet's last beat is accepted.
 - Clearing update enable never stops an update whose capture has finished: it
   completes its broadcast.
 
@@ -285,12 +297,12 @@ element and b the bin.
    products, and ``Cnew = norm(entries, Ex + Ey - 28)``. A disabled element is
    not written back.
 4. *Smoothing.* For the tap fit only, the new corrections of element e are
-   smoothed over five bins with weights 1, 4, 6, 4, 1. At the band edges the
-   bin index is clamped to 0 and 63, so bins 0 and 63 are repeated. The five
-   matrices are aligned to their largest exponent ``Em`` (each mantissa shifted
-   right by ``Em - Ek``), and the weighted sums ``z`` are taken exactly. Each
-   entry is then converted to a fixed-point value with 16 fraction bits,
-   ``s = sat(Em >= 16 ? z << (Em - 16) : z >> (16 - Em), 24)``.
+   smoothed over five bins with weights 1, 4, 6, 4, 1. The bin index is
+   clamped to 0 and 63 and does not wrap, so bins 0 and 63 are repeated. The
+   five matrices are aligned to their largest exponent ``Em`` (each mantissa
+   shifted right by ``Em - Ek``), and the weighted sums ``z`` are taken
+   exactly. Each entry is then converted to a fixed-point value with 16
+   fraction bits, ``s = sat(Em >= 16 ? z << (Em - 16) : z >> (16 - Em), 24)``.
 5. *Projection.* For each of the four FIRs and each tap n = 0 to N-1, the
    engine accumulates ``acc[n] += s(b) * w((b * n) mod 64)`` over the 64 bins,
    with complex products, where ``w(k) = (rhe-rounded 16384*cos(2*pi*k/64),
@@ -311,11 +323,11 @@ Reset and initialization
 ``rst_n`` is active low and synchronous to ``clk``. Its minimum length is four
 cycles. The top registers it once and each tile registers it again, so it
 reaches every flop within three edges and is held there for at least two.
-While the logic is in reset both ready outputs are low, ``smp_out_valid``,
-``cal_busy`` and ``cal_error`` are low, and each tile's clock gates are open
-whatever ``frz_q`` holds, so a reset during ``tdd_hold`` still acts. The
-beam-weight stages have no reset, so ``bw_out_*`` equals ``bw_in_*`` two cycles
-earlier at all times.
+Both ready outputs are low from the cycle after ``rst_n`` is first sampled
+low, and ``smp_out_valid``, ``cal_busy`` and ``cal_error`` from the cycle after
+that. In reset each tile's clock gates are open whatever ``frz_q`` holds, so a
+reset during ``tdd_hold`` still acts. The beam-weight stages have no reset, so
+``bw_out_*`` equals ``bw_in_*`` two cycles earlier at all times.
 
 After reset the engine writes the identity into all eight correction SRAMs and
 the identity taps (1.0 on tap 0 of HH and VV, zero elsewhere) into both banks of

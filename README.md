@@ -128,6 +128,8 @@ Open:
 - The pre-emptive clearing of the ECO route has not yet been through a
   route; the retry on a named pin stays behind it, and ECO_CLEAR_PINS is
   only a way to save that retry.
+- The integration notes that the requirements list under doc/ are not
+  written yet.
 - The mutant check passes with one survivor at each level, 107 in the top
   (`u_engine.corr_write` stuck at 0 in the logic of
   `u_engine.corr_read_group_q`) and 108 in the tile (`u_taps.rst` stuck at 0
@@ -140,8 +142,8 @@ Open:
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 build; +19.5 ps before the scan pin move); top +9.1 ps (sign-off in make signoff, 022d2fb flow), -11.7 ps on 5 endpoints on the 37430e0 build; flat across the hierarchy -12.5 ps on 7 endpoints (37430e0 build) | runs/18, runs/17 |
-| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 build); top +2.3 ps at FF, passes in both modes at every corner (sign-off in make signoff, 022d2fb flow), +1.7 ps on the 37430e0 build; flat -1.7 ps at FF on 2 port inputs (37430e0 build), +1.4 ps with the flat check of c9391cc | runs/18, runs/17, runs/19 |
+| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 build; +19.5 ps before the scan pin move); top, estimated because it rests on the SRAMs' typical-only view and the tile's Liberty view, +9.1 ps (sign-off in make signoff, 022d2fb flow), -11.7 ps on 5 endpoints on the 37430e0 build; flat across the hierarchy -12.5 ps on 7 endpoints (37430e0 build) | runs/18, runs/17 |
+| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 build); top, estimated as for setup, +2.3 ps at FF, passes in both modes at every corner (sign-off in make signoff, 022d2fb flow), +1.7 ps on the 37430e0 build; flat -1.7 ps at FF on 2 port inputs (37430e0 build), +1.4 ps with the flat check of c9391cc | runs/18, runs/17, runs/19 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
@@ -152,7 +154,8 @@ Open:
 | layers | tile M1 to M6, top to M7, M8 and M9 power | flow settings checked | scripts/check_floorplan.tcl |
 | SLVT share | at most 25% of cells per level | tile 15.3%, top 6.9% of logic cells after routing | scripts/vt_share.tcl, runs/17 |
 | IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.35% on VDD, 0.33% on VSS (sign-off) | runs/04, runs/17 |
-| cells | tile 52,000 planned, top 35,000 planned | tile 28,315, top 47,869 after synthesis (3b68fbb), 50,594 (9543f82); at most 52,500 | runs/01, runs/06, runs/07 |
+| port budgets | external delay in `func` of 360 ps on `smp_*`, 490 ps on `lb_*`, 405 ps on `bw_*` and 450 ps on the other ports | checked by sign-off; met on runs/17's build, missed by 11.7 ps on `lb_data` on the 37430e0 build | signoff/xpc_top.limits.toml, runs/17, runs/18 |
+| cells | estimates of 26,000 a tile and 17,500 of top logic, about 226,000 placed in all (each level's limit is twice its estimate) | 8 x 28,315 + 50,594 = 277,114 after synthesis, 23% over the estimate before any buffer is placed | runs/18 (runs/signoff.csv) |
 
 ## Building and testing
 
