@@ -3,7 +3,6 @@ module xpc_eng_response
   import xpc_pkg::*;
 (
   input  logic                        clk,
-  input  logic                        rst,
   input  logic                        start,
   input  logic [5:0]                  bin,
   input  logic [4*FIR_SET_BITS-1:0]   firs,     // HH, HV, VH, VV, each {Q, I} per tap
@@ -43,11 +42,7 @@ module xpc_eng_response
   logic [1:0]  tap_select_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cycle_q <= '0;
-    end else begin
-      cycle_q <= {cycle_q[18:1], start};
-    end
+    cycle_q <= {cycle_q[18:1], start};
   end
 
   always_ff @(posedge clk) begin

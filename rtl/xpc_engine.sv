@@ -145,7 +145,7 @@ module xpc_engine
   // The last element's write-back can outlast the broadcast, and the next
   // update must not start before it ends.
   always_ff @(posedge clk) begin
-    if (rst || (upd_start && idle_q)) begin
+    if (upd_start && idle_q) begin
       bcast_over_q <= 1'b0;
     end else if (bcast_done) begin
       bcast_over_q <= 1'b1;
@@ -356,22 +356,20 @@ module xpc_engine
     end
   end
 
+  // After a reset the stages hold no start within two slots, well inside the
+  // identity sweep, which wins the SRAMs.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      writeback_stage_q[0] <= '0;
-      writeback_stage_q[1] <= '0;
-    end else if (phase_q == 4'd2) begin
+    if (phase_q == 4'd2) begin
       writeback_stage_q[0] <= {response_start, writeback_elem_q, writeback_bin_q};
       writeback_stage_q[1] <= writeback_stage_q[0];
     end
   end
 
   assign response_write = writeback_stage_q[1][10] & (phase_q == 4'd0);
-  assign writeback_busy = writeback_run_q | writeback_stage_q[0][10] | writeback_stage_q[1][10];
+  assign writeback_busy = writeback_run_q | writeback_stage_q[1][10];
 
   xpc_eng_response u_response (
     .clk   (clk),
-    .rst   (rst),
     .start (response_start),
     .bin   (writeback_bin_q),
     .firs  ({fit_q[3], fit_q[2], fit_q[1], fit_q[0]}),
