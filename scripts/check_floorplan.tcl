@@ -1,7 +1,6 @@
 # Holds a floorplanned or placed database to the floorplan and scan targets.
 
 set level $::env(LEVEL)
-set max_layer $::env(MAX_LAYER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -17,6 +16,14 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set failures 0
+
+set limits [open signoff/$level.limits.toml]
+set text [read $limits]
+close $limits
+if {![regexp {\mtop_layer\s*=\s*"(\w+)"} $text -> top_layer] || [$tech findLayer $top_layer] eq "NULL"} {
+  puts "FAIL no top_layer in signoff/$level.limits.toml"
+  exit 1
+}
 
 proc check {ok text} {
   if {$ok} {
@@ -60,7 +67,7 @@ proc pin_layer_ok {bterm} {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      if {[$layer getRoutingLevel] > [[$::tech findLayer $::max_layer] getRoutingLevel]} {
+      if {[$layer getRoutingLevel] > [[$::tech findLayer $::top_layer] getRoutingLevel]} {
         return 0
       }
     }
@@ -103,15 +110,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 check [expr {[llength $misplaced] == 0}] "pin sides ([llength $misplaced] misplaced: [lrange $misplaced 0 4])"
-check [expr {[llength $high_pins] == 0}] "pins at or below $max_layer ([llength $high_pins] above)"
-
-# ROUTING LAYERS
-# The flow's top routing layer must be the specification's for the level.
-set limits [open signoff/$level.limits.toml]
-set text [read $limits]
-close $limits
-regexp {top_layer\s*=\s*"(\w+)"} $text -> limit_layer
-check [expr {$max_layer eq $limit_layer}] "flow routes up to $max_layer (limit $limit_layer)"
+check [expr {[llength $high_pins] == 0}] "pins at or below $top_layer ([llength $high_pins] above)"
 
 # SCAN
 # Every register is a scan flop whose enable is on scan_en.

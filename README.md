@@ -149,7 +149,7 @@ Open:
 | floorplan | 2:1, samples south, loopback north, bus west to east | 524.88 x 262.44 um, pin sides checked | scripts/check_floorplan.tcl |
 | tile utilization | 58% at start | 58.0% (61.344 x 117.72 um) | scripts/check_floorplan.tcl, scripts/tile_utilization.tcl |
 | plain channels | at most 12 um | 2.59 um between tiles, 11.23 um in the middle | flow/top_floorplan.tcl report |
-| layers | tile M1 to M6, top to M7, M8 and M9 power | flow settings checked | scripts/check_floorplan.tcl |
+| layers | tile M1 to M6, top to M7, M8 and M9 power | flow settings checked | scripts/check_layers.tcl, scripts/check_floorplan.tcl (pins) |
 | SLVT share | at most 25% of cells per level | tile 15.3%, top 6.9% of logic cells after routing | scripts/vt_share.tcl, runs/17 |
 | IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.35% on VDD, 0.33% on VSS (sign-off) | runs/04, runs/17 |
 | cells | tile 52,000 planned, top 35,000 planned | tile 28,315, top 47,869 after synthesis (3b68fbb), 50,594 (9543f82); at most 52,500 | runs/01, runs/06, runs/07 |
@@ -163,7 +163,7 @@ KLayout and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, bench, coverage and mutants by `signoff`, the tile through global placement with its flow checks, the floorplan and scan target check on both levels, and the early sign-off runs |
+| `bash .ci/run` | the test command: model checks, bench, coverage and mutants by `signoff`, the tile through global placement with its flow checks, the routing layers of every stage, the floorplan and scan target check on both levels, and the early sign-off runs |
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-gds tile-abstract` | the tile through clock tree, routing, GDS and views |
 | `make top-gds top-abstract` | the top through its clock trunk, routing, GDS and views (pulls in the tile) |
