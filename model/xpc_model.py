@@ -673,29 +673,35 @@ def echo_hardware(e, bits):
     ]
 
 
+def loop_update(calibrator, direction, responses, response_bits, update):
+    applied = calibrator.taps[direction]
+    pilots = [(7 * b + update) % 4 for b in range(BINS)]
+    captured = [None] * ELEMENTS
+    for e, rows in responses.items():
+        captured[e] = [
+            capture(loop_residual(rows[b], response_bits, applied[e], b, direction), pilots[b])
+            for b in range(BINS)
+        ]
+    calibrator.update(direction, captured, pilots, LOOP_MASK)
+
+    return max(
+        loop_error([complex(*h) / 2.0 ** response_bits for h in rows[b]], tap_values(applied[e], b), direction)
+        for e, rows in responses.items()
+        for b in range(BINS)
+    )
+
+
 def check_closed_loop():
     hardware_bits = 16
     response_bits = hardware_bits + CIRCLE_BITS
     elements = [e for e in range(ELEMENTS) if (LOOP_MASK >> e) & 1]
     responses = {e: [[frequency_response(fir, b) for fir in echo_hardware(e, hardware_bits)] for b in range(BINS)] for e in elements}
-    values = {e: [[complex(*h) / 2.0 ** response_bits for h in row] for row in responses[e]] for e in elements}
 
     failures = []
     figures = []
     for direction, name in ((DOWNLINK, "downlink"), (UPLINK, "uplink")):
         calibrator = Calibrator()
-        applied = calibrator.taps[direction]
-        errors = []
-        for update in range(LOOP_UPDATES):
-            pilots = [(7 * b + update) % 4 for b in range(BINS)]
-            captured = [None] * ELEMENTS
-            for e in elements:
-                captured[e] = [
-                    capture(loop_residual(responses[e][b], response_bits, applied[e], b, direction), pilots[b])
-                    for b in range(BINS)
-                ]
-            calibrator.update(direction, captured, pilots, LOOP_MASK)
-            errors.append(max(loop_error(values[e][b], tap_values(applied[e], b), direction) for e in elements for b in range(BINS)))
+        errors = [loop_update(calibrator, direction, responses, response_bits, update) for update in range(LOOP_UPDATES)]
 
         worse = [k for k, error in enumerate(errors, 1) if error > errors[0] + LOOP_TOLERANCE]
         if worse:
@@ -710,6 +716,60 @@ def check_closed_loop():
         figures.append("%s %s, E %d to %d" % (name, shown, min(exponents), max(exponents)))
 
     detail = "worst entry of HF - I or FH - I after updates 1, 50, 100, %d and element 0's correction exponents: %s" % (LOOP_UPDATES, "; ".join(figures))
+    return failures, detail
+
+
+DRIFT_UPDATES = 3
+DRIFT_TOLERANCE = 2.0 ** -7     # eight LSBs of a Q2.10 tap
+
+# The hardware drifts between updates, so it does not commute with the taps
+# fitted at the update before and only the right order of the update closes
+# the loop. The first update starts from identity taps and cannot tell the
+# orders apart.
+DRIFT_HARDWARE = [
+    [(70000, 12000), (1500, -900)],
+    [(4000, 3000), (-2500, 1800), (900, 1200)],
+    [(-3500, 2000), (2200, 2600), (0, 0)],
+    [(60000, -15000), (0, 0)],
+]
+
+DRIFT_STEP = [
+    [(-1200, 800), (0, 0)],
+    [(1500, -1000), (600, 700), (0, 0)],
+    [(-900, -1300), (0, 0), (400, -300)],
+    [(1000, 1100), (-500, 0)],
+]
+
+
+def drifted_hardware(update):
+    return [
+        [cadd(tap, (update * step[0], update * step[1])) for tap, step in zip(fir, steps)]
+        for fir, steps in zip(DRIFT_HARDWARE, DRIFT_STEP)
+    ]
+
+
+def check_drift():
+    response_bits = 16 + CIRCLE_BITS
+    elements = [e for e in range(ELEMENTS) if (LOOP_MASK >> e) & 1]
+
+    failures = []
+    figures = []
+    for direction, name in ((DOWNLINK, "downlink"), (UPLINK, "uplink")):
+        calibrator = Calibrator()
+        errors = []
+        for update in range(DRIFT_UPDATES):
+            rows = [[frequency_response(fir, b) for fir in drifted_hardware(update)] for b in range(BINS)]
+            responses = {e: rows for e in elements}
+            errors.append(loop_update(calibrator, direction, responses, response_bits, update))
+
+        worse = [k for k, error in enumerate(errors, 1) if error > DRIFT_TOLERANCE]
+        if worse:
+            failures.append("%s: %.4f after update %d, above %.4f" % (name, errors[worse[0] - 1], worse[0], DRIFT_TOLERANCE))
+        if calibrator.error:
+            failures.append("%s: singular residual" % name)
+        figures.append("%s %s" % (name, " ".join("%.4f" % error for error in errors)))
+
+    detail = "worst entry of HF - I or FH - I after updates 1 to %d on drifting hardware: %s" % (DRIFT_UPDATES, "; ".join(figures))
     return failures, detail
 
 
@@ -754,6 +814,7 @@ def selftest():
         ("identity", check_identity),
         ("inverse", check_inverse),
         ("closed loop", check_closed_loop),
+        ("drift", check_drift),
         ("FIR", check_fir),
         ("norm clamps", check_norm_clamps),
     ]
