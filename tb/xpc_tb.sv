@@ -300,6 +300,7 @@ module xpc_tb;
   // RESET TRACKING
   bit           started;
   int           rst_run;
+  bit           rst_reg_n;                 // rst_n as the top registers it
   longint       last_flush;
   longint       release_cycle;
   int           reset_count;
@@ -1136,6 +1137,7 @@ module xpc_tb;
     bit out_acc;
     bit lb_acc;
     bit in_rst;
+    bit reg_low;
     bit must_take;
     sent_t s;
     c = cycle;
@@ -1160,6 +1162,8 @@ module xpc_tb;
     end
 
     // RESET
+    reg_low = !rst_reg_n;
+    rst_reg_n = d_rst_n;
     if (!d_rst_n) begin
       rst_run++;
       if (rst_run == 4) begin
@@ -1176,6 +1180,15 @@ module xpc_tb;
     end
     if (!started) begin
       past_exact[ring(c)] = 1'b0;
+      return;
+    end
+
+    // The port logic sits behind the top's reset register, so its readies
+    // must fall a cycle after rst_n, before the reset reaches the tiles.
+    if (reg_low && (smp_in_ready || lb_ready)) begin
+      fail($sformatf("%s with the top's reset register low: smp_in_valid %0d smp_in_ready %0d lb_valid %0d lb_ready %0d",
+                     (d_in_valid && smp_in_ready) || (d_lb_valid && lb_ready) ? "beat taken" : "ready high",
+                     d_in_valid, smp_in_ready, d_lb_valid, lb_ready));
       return;
     end
     in_rst = rst_run >= 4 || release_cycle == c;
@@ -2141,6 +2154,43 @@ module xpc_tb;
     wait_error();
     clear_error();
     note("random start state, minimum reset and access in the first ready cycle");
+
+    // R1 RESET WITH BEATS ON BOTH PORTS
+    // The reset falls in mid-packet for a measurement, a configuration and a
+    // packet of unknown type, so it meets the receiver in each of its states.
+    src_auto = 1'b1;
+    src_mode = SRC_FULL;
+    for (int kind = 1; kind <= 3; kind++) begin
+      d_dir = chance(50);
+      run(40 + below(20));
+      push_header(kind, 1'b0);
+      for (int k = 0; k < 16; k++) begin
+        push_cfg(2, {rand32(), rand32()}, k == 15);
+      end
+      run(3 + kind);
+
+      d_rst_n = 1'b0;
+      step();
+      if (!(lb_valid && lb_ready && lb_in_pkt && smp_in_valid && smp_in_ready)) begin
+        fail("both ports not transferring in mid-packet when rst_n fell");
+      end
+      step();
+      if (!(lb_valid && smp_in_valid)) begin
+        fail("no beats offered once the top's reset register fell");
+      end
+      run(2);
+
+      // new packet through the release and the initialization
+      push_header(2, 1'b0);
+      push_cfg(9, 64'h0, 1'b1);
+      d_rst_n = 1'b1;
+      wait_init();
+      lb_flush(100);
+      wait_error();
+      clear_error();
+    end
+    drain();
+    note("R1 reset with beats offered on both ports");
 
     // MINIMUM RESET ALONE
     run(30);
