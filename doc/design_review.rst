@@ -2,10 +2,11 @@ Design review
 =============
 
 The architecture was reviewed twice by reading, before the RTL, against the
-requirements, and once more after a change made at layout. Each finding below was shown with a concrete failing case and
-fixed in the specification before the affected unit was written. The last
-column names the bench run (``+test=NAME`` of tb/xpc_tb.sv), model scenario or
-flow report that covers it.
+requirements, once more after a change made at layout, and once after the
+correction write-back. Each finding below was shown with a concrete failing
+case and fixed in the specification before the affected unit was written or
+changed. The last column names the bench run (``+test=NAME`` of
+tb/xpc_tb.sv), model check or scenario, or flow report that covers it.
 
 First review
 ------------
@@ -13,7 +14,7 @@ First review
 ====  ==================================================  ========  ==================================================  ==========================
 id    failing case                                        severity  fix                                                 covered by
 ====  ==================================================  ========  ==================================================  ==========================
-R1    ``tdd_hold`` high through a reset keeps every        serious   each tile registers its reset ahead of the clock    ``reset``
+R1    ``tdd_hold`` high through a reset keeps every       serious   each tile registers its reset ahead of the clock    ``reset``
       tile clock gate closed, so the tiles never reset              gates and ORs it into every gate enable; the top
       and a stale output valid appears after the hold               forces both ready outputs low from its reset
                                                                     register
@@ -22,7 +23,8 @@ R2    an update whose target bank stays active stalls     serious   taps are par
       a whole slot; after reset with a constant                     broadcast waits for the bank; the identity write
       ``tdd_dir`` the identity write never happens                  after reset is exempt from the bank rule
 R3    once update enable is cleared, the write that sets  serious   update enable and error clear take effect at the    ``packets``
-      it again waits for an update that cannot start                packet's last beat; only pilots and mask are staged
+      it again waits for an update that cannot start                packet's last beat; only pilots and mask are
+                                                                    staged
 R4    a reset drops beam-weight words, because the two    moderate  the two stages have no reset and are never frozen   every run (bench checks
       stage valids are cleared                                                                                          ``bw_out`` at all times)
 R5    a ``smp_in_first`` at beat 5 restarts the count     moderate  the feeder holds the beat until tile 0 is free,     ``frames``
@@ -47,9 +49,9 @@ Second review
 ====  ==================================================  ========  ==================================================  ==========================
 id    failing case                                        severity  fix                                                 covered by
 ====  ==================================================  ========  ==================================================  ==========================
-S1    downlink corrects ahead of the hardware and uplink  serious   downlink takes ``C * Rinv`` and uplink              model scenarios ``dl``
-      after it, so one order of the correction update               ``Rinv * C``; the closed loop is run three times    and ``ul``, ``calib``
-      diverges for one direction (a drift of 0.1 grew to            per direction from a correction that does not
+S1    downlink corrects ahead of the hardware and uplink  serious   downlink takes ``C * Rinv`` and uplink              model check ``drift``,
+      after it, so one order of the correction update               ``Rinv * C``; the closed loop is run three times    scenarios ``dl`` and
+      diverges for one direction (a drift of 0.1 grew to            per direction from a correction that does not       ``ul``, ``calib``
       0.2, then 0.4)                                                commute with the residual
 S2    an all-zero bin has no inverse, and multiplying     serious   a determinant below 2^14 of mantissa (2^-12 of a    model scenario ``mix``,
       it in zeroes the stored correction until reset                normalized matrix) keeps the stored correction and  ``calib``
@@ -58,7 +60,7 @@ S3    clearing update enable while a measurement waits    serious   an update wh
       for its broadcast leaves the packet that sets it              completes its broadcast, and a measurement
       again queued behind a held payload                            payload that arrives while updates are disabled is
                                                                     accepted and discarded
-S4    ``tdd_dir`` changes during a freeze with beat 7 in  moderate  ``dir_q`` loads only in an unfrozen cycle          ``ctrl``
+S4    ``tdd_dir`` changes during a freeze with beat 7 in  moderate  ``dir_q`` loads only in an unfrozen cycle           ``ctrl``
       tile 7's input register and beat 0 on the bus, so
       elements 14 and 15 switch one sample early
 S5    the input pauses after beat 3 and the path drains,  moderate  the empty-path rule applies only when beat 0 is     ``ctrl``
@@ -88,4 +90,37 @@ T1    with a burst winning over a ``dir_q`` load, a       moderate  a burst wait
 T2    ``tdd_hold`` high for 500 cycles after reset        minor     the bound is 300 cycles plus every frozen cycle,    ``reset``
       delays the identity write past the 300-cycle                  as the identity write waits for unfrozen cycles
       bound
+====  ==================================================  ========  ==================================================  ==========================
+
+Review of the correction write-back
+-----------------------------------
+
+Repeated updates wound up the stored correction, because the tiles apply the
+fit of the correction while the update multiplied into the correction itself.
+The engine now writes the new taps' response back as the stored correction
+(the plan, Estimate-invert engine, step 7). The changed plan and interface were
+reviewed again by reading, with a float model of the smoothing, fit and
+response for W1.
+
+====  ==================================================  ========  ==================================================  ==========================
+id    failing case                                        severity  fix                                                 covered by
+====  ==================================================  ========  ==================================================  ==========================
+W1    every bin of an enabled element singular on every   moderate  such an element keeps its correction and taps: no   model check ``dead
+      update: the kept response is smoothed and fitted              write-back and no burst                             element``, scenario
+      again each time, so taps 2 and 3 of 1024, 100,                                                                    ``mix`` update 5,
+      -60, 40 decay to -57 and 34 in three updates                                                                      ``calib``
+W2    ``cal_busy``, the payload hold-off and the update   moderate  each names the write-back, and ``cal_busy`` falls   ``calib`` (cal_busy
+      enable rule still ended at the last burst, 833                at the later of the write-back's end and the        against the update's end)
+      cycles before ``cal_busy`` falls with element 15              broadcast's end
+      enabled
+W3    a measurement taken through the old taps while a    moderate  the interface requires the source to measure        none: a rule for the
+      burst waits, then sent after ``cal_busy`` falls,              direction d only after ``cal_busy`` has fallen      source
+      is multiplied into the new response                           and ``tdd_dir`` has selected d since
+W4    the payload hold-off for the write-back is not      minor     kept, so that ``cal_busy`` and the payload follow   none
+      needed, since 1,024 payload beats outlast it                  one rule
+W5    the write-back of bins 56 to 63 falls in the slots  minor     the interface gives slot 64e + b + 72 for bin b     ``calib``
+      of the element after next, not the next one                   of element e
+W6    ``rst_n`` has no input delay for the ready          none      the ready outputs are gated by the top's reset      ``reset``
+      outputs' first cycle of reset                                 register, not by ``rst_n``, so the path is an
+                                                                    output budget from a register
 ====  ==================================================  ========  ==================================================  ==========================

@@ -135,7 +135,10 @@ Status
 ------
 
 ``cal_busy`` is high from reset until the initialization is done, and from the
-cycle after a measurement's last beat until the last tap burst of its update.
+cycle after a measurement's last beat until both the write-back and the last
+tap burst of its update are done (SRAM access slots). The source must take a
+measurement of direction d through the taps in place, so after ``cal_busy``
+has fallen for the previous update of d and ``tdd_dir`` has selected d since.
 
 ``cal_error`` is set by any of these and cleared by reset or by an error clear:
 
@@ -174,9 +177,10 @@ reset during ``tdd_hold``                       the reset acts, because each til
 configuration packet during an update           accepted; mask and pilots apply to the next
                                                 update, update enable and error clear at once
 measurement during an update or broadcast       header accepted, payload held off until the
-                                                broadcast is done
+                                                cycle after ``cal_busy`` falls
 measurement with update enable clear            payload accepted and discarded
-update enable cleared during an update          the update and its broadcast complete
+update enable cleared during an update          the update, its write-back and its broadcast
+                                                complete
 ``smp_in_first`` on a beat other than beat 0    held as the specification, section Feeder,
                                                 gives, then taken as beat 0, delay lines
                                                 cleared, ``cal_error`` set
@@ -226,7 +230,7 @@ request. The correction SRAMs are those of the measured direction.
 =====  ====================================  =====================================
 cycle  capture SRAM                          correction SRAM
 =====  ====================================  =====================================
-0      read element-bin i
+0      read element-bin i                    write the taps' response of i - 72
 1      park FIR set VV (i - 7 is a bin 63)   read the stored correction of i - 1
 5                                            write the new correction of i - 2
 6-10                                         read the window of i - 4, exponents
@@ -249,11 +253,21 @@ cycle  capture SRAM                          correction SRAM
   ``{e[1:0], bin}`` with bin 0 to 3 (HH, HV, VH, VV), which slots 64e to
   64e + 3 have read. The broadcast reads them back after the last parking
   write, at cycle 1 of slot 1030.
+- The write-back of an element's new taps starts their response for
+  element-bin i - 70 at cycle 2 of slot i and writes it at cycle 0 of slot
+  i + 2, so bin b of element e is written in slot 64e + b + 72, singular bins
+  included. Slots are counted on past the last element-bin, and element 15's
+  last bin is written at cycle 0 of slot 1,095.
 - Payload beats are written into the capture SRAMs only while the engine is
   idle, and the identity after reset fills all 256 addresses of the eight
   correction SRAMs in the first 256 cycles.
 
-The update therefore ends 16,482 cycles after ``upd_start``. The broadcast
-then takes 13 cycles for each enabled element and one for each disabled
-element while the target bank is inactive, so ``cal_busy`` falls 16,692 cycles
-after ``upd_start`` when every element is enabled and no burst waits.
+``upd_start`` is the cycle after the measurement's last beat, in which
+``cal_busy`` rises. The last parking write is 16,482 cycles after
+``upd_start``, and the broadcast then takes 13 cycles for each element that
+gets new taps and one for each other element while the target bank is
+inactive. ``cal_busy`` falls at the later of two cycles: 17,525 cycles after
+``upd_start`` when element 15 gets new taps (the end of its write-back), and
+16,484 cycles plus the broadcast's cycles and any cycles that its bursts
+wait. With no burst waiting, it is high for 17,525 cycles when element 15 gets
+new taps and for 16,484 plus the broadcast's cycles otherwise.

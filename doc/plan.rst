@@ -249,8 +249,9 @@ up to its last beat, no update runs and ``cal_error`` is set.
 - A measurement header is always accepted. If update enable is clear when the
   header is accepted, the payload is accepted and discarded.
 - Otherwise the payload is held off with ``lb_ready`` low until the previous
-  update and its broadcast have finished, because the capture SRAMs hold the
-  parked taps until then. ``lb_ready`` rises in the cycle after ``cal_busy``
+  update, its write-back and its broadcast have finished, because the capture
+  SRAMs hold the parked taps until the broadcast ends. Waiting for the
+  write-back as well keeps one rule for ``cal_busy`` and the payload. ``lb_ready`` rises in the cycle after ``cal_busy``
   falls.
 - Outside reset and initialization a configuration packet is never held off,
   but it waits behind a measurement whose payload is held off. The pilot
@@ -258,7 +259,7 @@ up to its last beat, no update runs and ``cal_error`` is set.
   when an update starts. Update enable and error clear take effect when the
   packet's last beat is accepted.
 - Clearing update enable never stops an update whose capture has finished: it
-  completes its broadcast.
+  completes its write-back and its broadcast.
 
 Estimate-invert engine
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -289,13 +290,17 @@ element and b the bin.
    - The adjugate ``[[d, -b], [-c, a]]`` is multiplied by W entry by entry and
      normalized: ``Rinv = norm(adj * W, sW - kP - sD - E + 41)``.
 
-3. *Correction update.* The stored correction C of direction d is read,
-   multiplied with ``Rinv`` and written back. Downlink corrects ahead of the
+3. *Correction update.* The stored correction C of direction d is the
+   response of the taps in bank d (step 7), so the loopback measures the
+   residual through C. C is read, multiplied with ``Rinv`` and written back.
+   Downlink corrects ahead of the
    hardware (the residual is H*C), so the new correction is ``C * Rinv``.
    Uplink corrects after it (the residual is C*H), so the new correction is
    ``Rinv * C``. Each entry of the product is a sum of two exact complex
    products, and ``Cnew = norm(entries, Ex + Ey - 28)``. A disabled element is
-   not written back.
+   not written back. An element whose every bin is singular keeps its
+   correction and its taps, so step 7 and the broadcast skip it, because a
+   new fit of the kept response would smooth it again on every update.
 4. *Smoothing.* For the tap fit only, the new corrections of element e are
    smoothed over five bins with weights 1, 4, 6, 4, 1. The bin index is
    clamped to 0 and 63 and does not wrap, so bins 0 and 63 are repeated. The
@@ -312,10 +317,21 @@ element and b the bin.
 6. *Tap rounding and parking.* Each tap is ``sat(rhe(acc, 26), 12)`` for I and
    Q. The four FIR sets of an element are parked in capture words of that
    element that have already been read, and read back by the broadcast.
+7. *Write-back.* The response of the new taps then replaces the stored
+   correction of every element that got new taps, at every bin, singular bins
+   included.
+   For each FIR k, ``F_k(b) = sum(t_k[n] * conj(w((b * n) mod 64)))`` over
+   n = 0 to N-1 with exact complex products, and ``C(b) = norm(F, 4)``. The
+   identity taps give the identity. We store the response rather than the
+   product of step 3 because the tiles apply only what the fit carries. An
+   update that started from the product would keep the rest, which the
+   loopback never sees, and add to it every time, so the correction would
+   drift without bound. One bin is written per slot, during the next
+   element's slots and, for the last element, after them.
 
 After the update, the broadcast sends the 16 elements' FIR sets into bank d of
-their tiles, one burst per enabled element, in element order. A disabled
-element keeps its taps.
+their tiles, one burst per element that got new taps, in element order. Every
+other element keeps its taps.
 
 Reset and initialization
 ------------------------

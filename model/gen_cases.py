@@ -259,6 +259,7 @@ SCENARIOS = [
                 0,
             ),
             Update(UPLINK, without(9), {(9, 0): zero_matrix}, 0),
+            Update(DOWNLINK, 0xffff, {(14, b): zero_matrix for b in range(BINS)}, 1),
         ],
         {5: dead_loopback, 10: overdriven_loopback},
         True,

@@ -566,13 +566,20 @@ class Calibrator:
 
             stored = self.corrections[direction][e]
             corrections = []
+            measured = False
             for b in range(BINS):
                 inverse = invert(residual(captured[e][b], pilots[b]))
                 if inverse is None:
                     singular_bins.append((e, b))
                     corrections.append(stored[b])
                 else:
+                    measured = True
                     corrections.append(update_correction(stored[b], inverse, direction))
+
+            # With no bin measured, a new fit would only smooth the stored
+            # response again, so the element keeps its taps.
+            if not measured:
+                continue
 
             taps = fit_taps(corrections, self.taps_per_fir)
             self.taps[direction][e] = taps
@@ -773,6 +780,27 @@ def check_drift():
     return failures, detail
 
 
+def check_dead_element():
+    # Taps beyond the first are scaled by the smoothing kernel on each fit,
+    # so a refit of the kept response would move these ones.
+    firs = [[(1024, 0), (100, 0), (-60, 0), (40, 0)], [(0, 0)] * 4, [(0, 0)] * 4, [(1024, 0), (0, 0), (30, 20), (0, 0)]]
+    dead = [[(0, 0)] * 4 for _ in range(BINS)]
+
+    failures = []
+    for direction, name in ((DOWNLINK, "downlink"), (UPLINK, "uplink")):
+        calibrator = Calibrator()
+        calibrator.taps[direction][15] = firs
+        calibrator.corrections[direction][15] = [tap_response(firs, b) for b in range(BINS)]
+        kept = [calibrator.taps[direction][15], calibrator.corrections[direction][15]]
+        for update in range(3):
+            calibrator.update(direction, [dead] * ELEMENTS, [update % 4] * BINS, 1 << 15)
+        if [calibrator.taps[direction][15], calibrator.corrections[direction][15]] != kept:
+            failures.append("%s: taps %s after three updates with every bin singular" % (name, calibrator.taps[direction][15][0]))
+        if not calibrator.error:
+            failures.append("%s: no error for a singular element" % name)
+    return failures, "an element whose every bin is singular keeps its taps and correction over three updates"
+
+
 def check_fir():
     rng = Random64(3)
     frames = [
@@ -815,6 +843,7 @@ def selftest():
         ("inverse", check_inverse),
         ("closed loop", check_closed_loop),
         ("drift", check_drift),
+        ("dead element", check_dead_element),
         ("FIR", check_fir),
         ("norm clamps", check_norm_clamps),
     ]

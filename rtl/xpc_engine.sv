@@ -235,6 +235,18 @@ module xpc_engine
 
   assign err_singular = error_q;
 
+  // An element whose every bin is singular keeps its correction and its
+  // taps. Its fit would smooth the kept response again on every update.
+  logic [ELEMENTS-1:0] measured_q;
+
+  always_ff @(posedge clk) begin
+    if (upd_start && idle_q) begin
+      measured_q <= '0;
+    end else if (write_back) begin
+      measured_q[write_elem] <= 1'b1;
+    end
+  end
+
   // STAGE 4, SMOOTHING
   // Pass 1 reads the five exponents of the window and pass 2 the words again.
   logic [3:0]  smooth_elem;
@@ -344,7 +356,7 @@ module xpc_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       writeback_run_q <= 1'b0;
-    end else if (park_late && mask_q[park_elem]) begin
+    end else if (park_late && measured_q[park_elem]) begin
       writeback_run_q <= 1'b1;
       writeback_elem_q <= park_elem;
       writeback_bin_q <= '0;
@@ -385,7 +397,7 @@ module xpc_engine
     .clk           (clk),
     .rst           (rst),
     .start         (update_end),
-    .mask          (mask_q),
+    .mask          (measured_q),
     .bank          (direction_q),
     .done          (bcast_done),
     .identity_done (identity_done),
