@@ -231,13 +231,19 @@ module xpc_eng_response
   );
 
   // RESULT
+  // The entries shift in from the top, so HH ends at the bottom.
+  logic [EXP_BITS-1:0]     z_exp_q;
+  logic [4*ENTRY_BITS-1:0] z_entries_q;
+
   always_ff @(posedge clk) begin
     if (cycle_q[16]) begin
-      z[124:4*ENTRY_BITS] <= exp_q;
+      z_exp_q <= exp_q;
     end
     if (|cycle_q[19:16]) begin
-      z[ENTRY_BITS*out_fir_q +: ENTRY_BITS] <= {imag_mantissa, real_mantissa};
+      z_entries_q <= {imag_mantissa, real_mantissa, z_entries_q[4*ENTRY_BITS-1:ENTRY_BITS]};
     end
   end
+
+  assign z = {z_exp_q, z_entries_q};
 
 endmodule
