@@ -109,16 +109,16 @@ W1    every bin of an enabled element singular on every   moderate  such an elem
       update: the kept response is smoothed and fitted              write-back and no burst                             element``, scenario
       again each time, so taps 2 and 3 of 1024, 100,                                                                    ``mix`` update 5,
       -60, 40 decay to -57 and 34 in three updates                                                                      ``calib``
-W2    ``cal_busy``, the payload hold-off and the update   moderate  each names the write-back, and ``cal_busy`` falls   ``calib`` (cal_busy
-      enable rule still ended at the last burst, 833                at the later of the write-back's end and the        against the update's end)
-      cycles before ``cal_busy`` falls with element 15              broadcast's end
+W2    ``cal_busy``, the payload hold-off and the update   moderate  each names the write-back, and the broadcast now    ``calib`` (cal_busy
+      enable rule still ended at the last burst, 833                starts after the last write-back, so ``cal_busy``   against the update's end)
+      cycles before ``cal_busy`` falls with element 15              falls after the broadcast as before
       enabled
 W3    a measurement taken through the old taps while a    moderate  the interface requires the source to measure        none: a rule for the
       burst waits, then sent after ``cal_busy`` falls,              direction d only after ``cal_busy`` has fallen      source
       is multiplied into the new response                           and ``tdd_dir`` has selected d since
 W4    the payload hold-off for the write-back is not      minor     kept, so that ``cal_busy`` and the payload follow   none
       needed, since 1,024 payload beats outlast it                  one rule
-W5    the write-back of bins 56 to 63 falls in the slots  minor     the interface gives slot 64e + b + 72 for bin b     ``calib``
+W5    the write-back of bins 56 to 63 falls in the slots  minor     the interface gives slot 64e + b + 71 for bin b     ``calib``
       of the element after next, not the next one                   of element e
 W6    ``rst_n`` has no input delay for the ready          none      the ready outputs are gated by the top's reset      ``reset``
       outputs' first cycle of reset                                 register, not by ``rst_n``, so the path is an

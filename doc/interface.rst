@@ -135,8 +135,8 @@ Status
 ------
 
 ``cal_busy`` is high from reset until the initialization is done, and from the
-cycle after a measurement's last beat until both the write-back and the last
-tap burst of its update are done (SRAM access slots). The source must take a
+cycle after a measurement's last beat until the last tap burst of its update,
+which follows the write-back (SRAM access slots). The source must take a
 measurement of direction d through the taps in place, so after ``cal_busy``
 has fallen for the previous update of d and ``tdd_dir`` has selected d since.
 
@@ -230,12 +230,17 @@ request. The correction SRAMs are those of the measured direction.
 =====  ====================================  =====================================
 cycle  capture SRAM                          correction SRAM
 =====  ====================================  =====================================
-0      read element-bin i                    write the taps' response of i - 72
+0      read element-bin i
 1      park FIR set VV (i - 7 is a bin 63)   read the stored correction of i - 1
+3      read FIR set HH of i - 70
+4                                            write the taps' response of i - 71
 5                                            write the new correction of i - 2
-6-10                                         read the window of i - 4, exponents
+6      read FIR set HV of i - 70             read the window of i - 4, exponents
+7-8                                          read the window of i - 4, exponents
+9      read FIR set VH of i - 70             read the window of i - 4, exponents
+10                                           read the window of i - 4, exponents
 11     park FIR set HH (i - 6 is a bin 63)   read the window of i - 4, words
-12                                           read the window of i - 4, words
+12     read FIR set VV of i - 70             read the window of i - 4, words
 13     park FIR set HV (i - 6 is a bin 63)   read the window of i - 4, words
 14                                           read the window of i - 4, words
 15     park FIR set VH (i - 6 is a bin 63)   read the window of i - 4, words
@@ -253,21 +258,18 @@ cycle  capture SRAM                          correction SRAM
   ``{e[1:0], bin}`` with bin 0 to 3 (HH, HV, VH, VV), which slots 64e to
   64e + 3 have read. The broadcast reads them back after the last parking
   write, at cycle 1 of slot 1030.
-- The write-back of an element's new taps starts their response for
-  element-bin i - 70 at cycle 2 of slot i and writes it at cycle 0 of slot
-  i + 2, so bin b of element e is written in slot 64e + b + 72, singular bins
-  included. Slots are counted on past the last element-bin, and element 15's
-  last bin is written at cycle 0 of slot 1,095.
+- The write-back reads the parked FIR sets of element-bin i - 70 in slot i
+  and writes their response at cycle 4 of slot i + 1, so bin b of element e
+  is written in slot 64e + b + 71, singular bins included, when the element
+  gets new taps. Slots are counted on past the last element-bin, and the
+  sequence runs for every element, so its last write is at cycle 4 of slot
+  1,094. The broadcast starts after it.
 - Payload beats are written into the capture SRAMs only while the engine is
   idle, and the identity after reset fills all 256 addresses of the eight
   correction SRAMs in the first 256 cycles.
 
 ``upd_start`` is the cycle after the measurement's last beat, in which
-``cal_busy`` rises. The last parking write is 16,482 cycles after
-``upd_start``, and the broadcast then takes 13 cycles for each element that
-gets new taps and one for each other element while the target bank is
-inactive. ``cal_busy`` falls at the later of two cycles: 17,525 cycles after
-``upd_start`` when element 15 gets new taps (the end of its write-back), and
-16,484 cycles plus the broadcast's cycles and any cycles that its bursts
-wait. With no burst waiting, it is high for 17,525 cycles when element 15 gets
-new taps and for 16,484 plus the broadcast's cycles otherwise.
+``cal_busy`` rises. The broadcast takes 13 cycles for each element that gets
+new taps and one for each other element while the target bank is inactive.
+With no burst waiting, ``cal_busy`` is high for 17,526 cycles plus the
+broadcast's cycles (17,734 cycles when every element gets new taps).

@@ -249,9 +249,8 @@ up to its last beat, no update runs and ``cal_error`` is set.
 - A measurement header is always accepted. If update enable is clear when the
   header is accepted, the payload is accepted and discarded.
 - Otherwise the payload is held off with ``lb_ready`` low until the previous
-  update, its write-back and its broadcast have finished, because the capture
-  SRAMs hold the parked taps until the broadcast ends. Waiting for the
-  write-back as well keeps one rule for ``cal_busy`` and the payload. ``lb_ready`` rises in the cycle after ``cal_busy``
+  update and its broadcast, which follows the write-back, have finished,
+  because the capture SRAMs hold the parked taps until then. ``lb_ready`` rises in the cycle after ``cal_busy``
   falls.
 - Outside reset and initialization a configuration packet is never held off,
   but it waits behind a measurement whose payload is held off. The pilot
@@ -321,13 +320,16 @@ element and b the bin.
    correction of every element that got new taps, at every bin, singular bins
    included.
    For each FIR k, ``F_k(b) = sum(t_k[n] * conj(w((b * n) mod 64)))`` over
-   n = 0 to N-1 with exact complex products, and ``C(b) = norm(F, 4)``. The
-   identity taps give the identity. We store the response rather than the
+   n = 0 to N-1 with exact complex products, and C(b) holds
+   ``(F_k(b) + 2^13) >> 14`` for I and Q with exponent 18, the response
+   rounded half up to 1/1024, the scale of the taps. Twelve-bit taps keep it
+   within 15 bits for N up to 5, and the identity taps give 1.0. We store the response rather than the
    product of step 3 because the tiles apply only what the fit carries. An
    update that started from the product would keep the rest, which the
    loopback never sees, and add to it every time, so the correction would
    drift without bound. One bin is written per slot, during the next
-   element's slots and, for the last element, after them.
+   element's slots and, for the last element, after them. The broadcast
+   starts after the last write.
 
 After the update, the broadcast sends the 16 elements' FIR sets into bank d of
 their tiles, one burst per element that got new taps, in element order. Every

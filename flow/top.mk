@@ -31,7 +31,13 @@ TOP_VIEWS := $(TOP_TILE_LEF) $(subst @CORNER@,SS,$(TOP_TILE_LIB))
 # BUFx4 is the ports' driving cell.
 TOP_SYNTH_VT ?= LVT SLVT
 TOP_VT ?= LVT SLVT RVT
-TOP_ABC ?= $(TILE_ABC)
+# The top maps with Yosys's own ABC script less its buffering step. ABC
+# buffers fanout before any wire is known, and the placement's repair buffers
+# the nets that it finds long or heavily loaded in any case. With the
+# correction write-back in the engine, the step added 3,324 cells (55,137
+# against 51,813, most of them SLVT buffers), which took the synthesized
+# top over sign-off's size bar of 52,500.
+TOP_ABC ?= flow/top_abc.script
 TOP_ADDER_MAP ?= $(TILE_ADDER_MAP)
 # The inverse's sums of three terms became $macc cells, whose final adder
 # was a ripple chain (16 OA211 carries in the worst path), and with the

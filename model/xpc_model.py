@@ -309,8 +309,19 @@ def fit_taps(corrections, taps=TAPS):
 
 # Q2.10 taps on Q1.14 twiddles put one at 2^24, and the start exponent of 4
 # lifts that to the unit of the BFP word.
+# The response is kept at the taps' own scale, exponent 18 (1.0 is 1024),
+# rounded half up. Twelve-bit taps keep it inside 15 bits for N up to 5.
+RESPONSE_EXPONENT = 18
+RESPONSE_SHIFT = 14
+
+
 def tap_response(firs, b):
-    return normalize([frequency_response(fir, b, 14) for fir in firs], 4)
+    half = 1 << (RESPONSE_SHIFT - 1)
+    entries = tuple(
+        ((i + half) >> RESPONSE_SHIFT, (q + half) >> RESPONSE_SHIFT)
+        for i, q in (frequency_response(fir, b, 14) for fir in firs)
+    )
+    return Bfp(entries, RESPONSE_EXPONENT)
 
 
 def identity_taps(taps=TAPS):

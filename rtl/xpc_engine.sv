@@ -63,9 +63,7 @@ module xpc_engine
 
   logic                  update_end;
   logic                  bcast_done;
-  logic                  bcast_over_q;
   logic                  identity_done;
-  logic                  writeback_busy;
 
   // UPDATE SEQUENCE
   assign update_end = update_q & (phase_q == 4'd1) & slot_valid_q[7] & (slot_bin_q[7] == 10'd1023);
@@ -136,19 +134,9 @@ module xpc_engine
     end else if (upd_start && idle_q) begin
       busy_q <= 1'b1;
       idle_q <= 1'b0;
-    end else if ((bcast_done || bcast_over_q) && !writeback_busy) begin
+    end else if (bcast_done) begin
       busy_q <= 1'b0;
       idle_q <= 1'b1;
-    end
-  end
-
-  // The last element's write-back can outlast the broadcast, and the next
-  // update must not start before it ends.
-  always_ff @(posedge clk) begin
-    if (upd_start && idle_q) begin
-      bcast_over_q <= 1'b0;
-    end else if (bcast_done) begin
-      bcast_over_q <= 1'b1;
     end
   end
 
@@ -333,30 +321,30 @@ module xpc_engine
   // STAGE 7, WRITE-BACK OF THE TAPS' RESPONSE
   // The stored correction becomes the response of the taps just fitted, so
   // that the next update of this direction multiplies its inverse into what
-  // the tiles apply. Element e is written during element e + 1's bins, one
-  // bin per slot: the response starts at phase 2 and its result is written
-  // at phase 0 two slots later, both free phases of the correction SRAMs.
-  logic [FIR_SET_BITS-1:0] fit_q [4];
-  logic                    writeback_run_q;
-  logic [3:0]              writeback_elem_q;
-  logic [5:0]              writeback_bin_q;
-  logic [10:0]             writeback_stage_q [2];   // {valid, element, bin} of the slot's start
-  logic                    response_start;
-  logic                    response_write;
-  logic [BFP-1:0]          response;
-
-  always_ff @(posedge clk) begin
-    if (park) begin
-      fit_q[park_fir] <= park_word;
-    end
-  end
+  // the tiles apply. One bin is done per slot from the parked FIR sets: the
+  // response starts at phase 2, reads the sets at phases 3, 6, 9 and 12, and
+  // is written at phase 4 of the next slot. These phases are free on both
+  // SRAMs, and the broadcast waits until the last write. Every element runs
+  // through the sequence, so the broadcast always starts at the same cycle,
+  // but only one with new taps is written.
+  logic        writeback_run_q;
+  logic [3:0]  writeback_elem_q;
+  logic [5:0]  writeback_bin_q;
+  logic [10:0] writeback_stage_q [2];         // {valid, element, bin}, this slot's and the last
+  logic        writeback_busy;
+  logic        writeback_read;
+  logic        response_start;
+  logic        response_write;
+  logic [BFP-1:0] response;
+  logic        pass_over_q;
+  logic        bcast_start;
 
   assign response_start = writeback_run_q & (phase_q == 4'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       writeback_run_q <= 1'b0;
-    end else if (park_late && measured_q[park_elem]) begin
+    end else if (park_late) begin
       writeback_run_q <= 1'b1;
       writeback_elem_q <= park_elem;
       writeback_bin_q <= '0;
@@ -377,16 +365,32 @@ module xpc_engine
     end
   end
 
-  assign response_write = writeback_stage_q[1][10] & (phase_q == 4'd0);
+  assign writeback_read = writeback_stage_q[0][10]
+                        & ((phase_q == 4'd3) | (phase_q == 4'd6) | (phase_q == 4'd9) | (phase_q == 4'd12));
+  assign response_write = writeback_stage_q[1][10] & measured_q[writeback_stage_q[1][9:6]] & (phase_q == 4'd4);
   assign writeback_busy = writeback_run_q | writeback_stage_q[1][10];
 
   xpc_eng_response u_response (
-    .clk   (clk),
-    .start (response_start),
-    .bin   (writeback_bin_q),
-    .firs  ({fit_q[3], fit_q[2], fit_q[1], fit_q[0]}),
-    .z     (response)
+    .clk     (clk),
+    .start   (response_start),
+    .bin     (writeback_bin_q),
+    .fir_set (cap_rdata[FIR_SET_BITS-1:0]),
+    .z       (response)
   );
+
+  // The last parking and update_end share a cycle, so the write-back is
+  // looked at from the next one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_over_q <= 1'b0;
+    end else if (update_end) begin
+      pass_over_q <= 1'b1;
+    end else if (!writeback_busy) begin
+      pass_over_q <= 1'b0;
+    end
+  end
+
+  assign bcast_start = pass_over_q & ~writeback_busy;
 
   // BROADCAST
   logic                    bcast_read;
@@ -396,7 +400,7 @@ module xpc_engine
   xpc_eng_bcast u_bcast (
     .clk           (clk),
     .rst           (rst),
-    .start         (update_end),
+    .start         (bcast_start),
     .mask          (measured_q),
     .bank          (direction_q),
     .done          (bcast_done),
@@ -439,6 +443,9 @@ module xpc_engine
       cap_write = 1'b1;
       cap_group = park_elem[3:2];
       cap_word = {park_elem[1:0], 4'd0, park_fir};
+    end else if (writeback_read) begin
+      cap_group = writeback_stage_q[0][9:8];
+      cap_word = {writeback_stage_q[0][7:6], 4'd0, 2'(phase_q / 4'd3 - 4'd1)};
     end else if (bcast_read) begin
       cap_group = bcast_elem[3:2];
       cap_word = {bcast_elem[1:0], 4'd0, bcast_fir};
