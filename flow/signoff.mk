@@ -1,19 +1,45 @@
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the SDCs of
-# each level, collected from the build.
+# GDS, abstract LEF, Liberty for each corner, netlist, SPEF and one SDC for
+# each mode of each level, collected from the build.
 HANDOFF := build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_SDC_STAMPS := $(foreach mode,$(HANDOFF_MODES),$(TILE_STAMPS)/handoff_$(mode).stamp \
+  $(TOP_STAMPS)/handoff_$(mode).stamp)
 
 .PHONY: handoff signoff
-handoff: tile-gds tile-abstract top-gds top-abstract
+handoff: tile-gds tile-abstract top-gds top-abstract $(HANDOFF_SDC_STAMPS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/xpc_tile $(HANDOFF)/xpc_top
 	cp $(TILE)/6_final.gds $(TILE)/xpc_tile.lef $(TILE)/xpc_tile_SS.lib $(TILE)/xpc_tile_TT.lib \
-	  $(TILE)/xpc_tile_FF.lib $(TILE)/6_final.v $(TILE)/6_final.spef $(TILE_SDC) $(HANDOFF)/xpc_tile
+	  $(TILE)/xpc_tile_FF.lib $(TILE)/6_final.v $(TILE)/6_final.spef \
+	  $(foreach mode,$(HANDOFF_MODES),$(TILE)/handoff/xpc_tile.$(mode).sdc) $(HANDOFF)/xpc_tile
 	cp $(TOP)/6_final.gds $(TOP)/xpc_top.lef $(TOP)/xpc_top_SS.lib $(TOP)/xpc_top_TT.lib \
-	  $(TOP)/xpc_top_FF.lib $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_SDC) $(HANDOFF)/xpc_top
+	  $(TOP)/xpc_top_FF.lib $(TOP)/6_final.v $(TOP)/6_final.spef \
+	  $(foreach mode,$(HANDOFF_MODES),$(TOP)/handoff/xpc_top.$(mode).sdc) $(HANDOFF)/xpc_top
 	cd $(HANDOFF) && for level in xpc_tile xpc_top; do \
 	  mv $$level/6_final.gds $$level/$$level.gds; mv $$level/6_final.v $$level/$$level.v; \
 	  mv $$level/6_final.spef $$level/$$level.spef; done
 	ls -l $(HANDOFF)/*
+
+# The project's SDCs source the scan ports' file by a path in the tree and
+# the sign-off helper for the port budgets, so they are not copied. Each
+# mode is read as sign-off reads it, drivers first, on the final netlist and
+# SPEF, and written out again by the timer, which leaves plain values and
+# the budgets' reference register in one file.
+$(TILE_STAMPS)/handoff_%.stamp: $(TILE_STAMPS)/6_final.stamp FORCE
+	$(call run_stage,handoff_$*,$(TILE),$(TILE)/6_final.v $(TILE)/6_final.spef flow/handoff_sdc.tcl \
+	  $(FLOW_COMMON) $(TILE_SDC),$(TILE)/handoff/xpc_tile.$*.sdc,\
+	  env $(TILE_ENV) SDC_FILES="$(TILE_SDC_DRIVERS) constraints/xpc_tile.$*.sdc" \
+	  IN_NETLIST=$(TILE)/6_final.v SPEF_FILE=$(TILE)/6_final.spef LIBERTY_DIR=$(TILE)/handoff/liberty_$* \
+	  OUT_SDC=$(TILE)/handoff/xpc_tile.$*.sdc $(OPENROAD) flow/handoff_sdc.tcl)
+
+$(TOP_STAMPS)/handoff_%.stamp: $(TOP_STAMPS)/6_final.stamp $(TOP_TILE_DEPS) FORCE
+	$(call run_stage,handoff_$*,$(TOP),$(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_TILE_LEF) \
+	  $(foreach corner,SS TT FF,$(subst @CORNER@,$(corner),$(TOP_TILE_LIB))) flow/handoff_sdc.tcl \
+	  $(FLOW_COMMON) $(TOP_SDC),$(TOP)/handoff/xpc_top.$*.sdc,\
+	  env $(TOP_ENV) EXTRA_LEFS="$(TOP_RAM_LEF) $(TOP_TILE_LEF)" EXTRA_LIBS="$(TOP_RAM_LIB) $(TOP_TILE_LIB)" \
+	  SDC_FILES="$(TOP_SDC_DRIVERS) constraints/xpc_top.$*.sdc" \
+	  IN_NETLIST=$(TOP)/6_final.v SPEF_FILE=$(TOP)/6_final.spef LIBERTY_DIR=$(TOP)/handoff/liberty_$* \
+	  OUT_SDC=$(TOP)/handoff/xpc_top.$*.sdc $(OPENROAD) flow/handoff_sdc.tcl)
 
 # SIGN-OFF
 # Every level is built to GDS, then the sign-off command runs on the tile and
