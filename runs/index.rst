@@ -58,4 +58,6 @@ top route 13 ECO       37430e0  top     ECO stage             -2.3       -3.5   
 top route 13 sign-off  37430e0  top     sign-off (FAIL)       -11.7      -22.4        +1.7 FF          0         0     84,458 / 62,252        18-south-scan-pins.rst
 top ECO trial 14       bbd9fec  top     ECO stage, no route   -23.5      -23.5        354 buffers                      old view, 40 ps        19-closing-fixes.rst
 top ECO trial 15       bbd9fec  top     ECO stage, no route   -24.6      -24.6        122 buffers                      derated view, 22 ps    19-closing-fixes.rst
+tile route 5           7e5ef8a  tile    sign-off (PASS)       +1.6       0            +5.5 FF          0         0     5,037 / 38,934         20-correction-write-back.rst
+top placement 9        7e5ef8a  top     clock tree            -6.3       -10.1        +4.6 FF                          84,738 / 84,516        20-correction-write-back.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

@@ -8,7 +8,7 @@ xpc_tile,excepted_endpoints,0
 xpc_tile,exceptions,2
 xpc_tile,hold_slack_ns,0.005488
 xpc_tile,period_ns,0.904
-xpc_tile,power_mw,7.78311
+xpc_tile,power_mw,7.77457
 xpc_tile,setup_slack_ns,0.001567
 xpc_tile,synth_cells,28315
 xpc_tile,timed_endpoints,15034

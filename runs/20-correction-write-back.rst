@@ -1,0 +1,90 @@
+make signoff with the correction write-back
+============================================
+
+Three faults needed one change of RTL, constraints and flow, laid out once
+from an empty build folder:
+
+- Repeated updates wound up the stored correction. The tiles apply F, the
+  four-tap fit of the smoothed correction, so the loopback measures H F,
+  while the engine multiplied the inverse into the stored correction C
+  itself. The part of C that the fit drops was never measured and grew
+  with every update.
+- ``lb_ready`` came from the receiver's ready register alone, so in the
+  first cycle of a reset a loopback beat was taken and then lost.
+- The hand-off SDCs sourced files by paths inside the repository and the
+  sign-off tool's installation, so they could not be read anywhere else.
+
+The machine had been replaced since runs/18, so no build folder was kept.
+``make -j2 signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record THREADS=14`` was
+started on commit 7e5ef8a (the tile's stages had been built beforehand with
+``make -j2 tile-gds tile-abstract THREADS=8`` on the same inputs).
+
+Cause and fix
+-------------
+
+The reference model, closed through the taps that it applies rather than
+through its stored correction, reproduced the failure with the echo
+response that the fault was shown with (worst entry of H F - I)::
+
+    closed loop  FAIL  ... downlink 0.0756 0.4161 0.2178 0.1830, E 0 to 19
+                 downlink: 0.0756 after the first update, 0.0784 after
+                 update 20, 0.6735 after update 49
+
+After each fit the engine now writes the taps' response back as the stored
+correction (the plan, Estimate-invert engine, step 7), so each update starts
+from what the tiles apply::
+
+    closed loop  pass  ... downlink 0.0756 0.0756 0.0756 0.0756, E 18 to 18;
+                 uplink 0.0756 0.0756 0.0756 0.0756, E 18 to 18
+
+A review of the change (doc/design_review.rst, W1 to W6) found that an
+element whose every bin is singular would be smoothed and refitted on every
+update, so such an element now keeps its correction and its taps.
+
+The first write-back kept a copy of the FIR sets and normalized the response
+to a shared exponent. It synthesized the top to 58,990 cells, over
+sign-off's size bar of 52,500 (1.5 times the specification's 35,000), and
+Yosys read one indexed part-select in it as a write of the first field
+alone, which the mutant check's baseline caught (calib run ``dl`` failed at
+update 2 on the RTL as Yosys reads it). The final unit takes the FIR sets
+from the capture SRAM where they are parked, keeps the response at the
+taps' scale (exponent 18, rounded half up), and shifts nothing by an index.
+With ABC's buffering step the top was then 55,137 cells; without it (flow/
+top_abc.script), 51,813, and 51,784 as built.
+
+=======================  ==============  ==============  ===============
+figure                   runs/18         first write-    this run
+                         (37430e0)       back (993ee6b)  (7e5ef8a)
+=======================  ==============  ==============  ===============
+top cells after          50,594          58,990          51,784
+synthesis
+``cal_busy``, every      16,692          17,525          17,734
+element enabled
+=======================  ==============  ==============  ===============
+
+Tile
+----
+
+The tile's inputs did not change. Its sign-off gave the figures of runs/18
+again (setup +1.6 ps at SS, hold +5.5 ps at FF, power 7.77 mW from the new
+bench's activity)::
+
+    SIGNOFF PASS xpc_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults, record
+
+Top
+---
+
+=============================  =========  ===================================
+stage                          time       figures (flow's own, SS)
+=============================  =========  ===================================
+global placement               1,901 s
+detailed placement             195 s      +0.9 ps with ideal clocks
+                                          (runs/18: +1.4 ps), 84,516 cells
+clock tree and repair          624 s      -6.3 ps, TNS -10.1 ps, hold +4.6
+                                          ps at FF (runs/18: -35.1 ps)
+=============================  =========  ===================================
+
+The worst paths after the clock tree are a scan input into the first
+beam-weight stage (-6.3 ps) and ``lb_data[122]`` into ``cal_error`` and the
+pilot table (-1.3 ps and less). No path of the write-back is among them.

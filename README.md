@@ -17,60 +17,61 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-Figures below come from commits 72a506c to 37430e0, and each row names the
-run record that gave it. The latest signed-off top is the `make -j2
-signoff` build of runs/16 and runs/17 on the flow of commit 022d2fb. A
-`make -j2 signoff` of commit 37430e0 (the tiles' scan pins on their south
-edge and the ECO's 40 ps margin on the tiles' clock pins) was started in
-one session and resumed in the next on its kept build folder (runs/18).
+The RTL changed after freeze in commits 993ee6b to 7e5ef8a, each with its
+reason: the engine writes the fitted taps' response back as the stored
+correction, so that repeated updates hold instead of winding up; an element
+whose every bin is singular keeps its taps; and `lb_ready` is low from the
+first cycle of a reset. The hand-off SDCs are now written by the timer
+(commit 2837d10), and the CI check of routing layers reads every stage's
+settings (commit bb16a64).
 
-- The tile `xpc_tile` gives **SIGNOFF PASS** on the 37430e0 build, with
-  setup +1.6 ps at SS and hold +5.5 ps at FF (runs/18), and on the build of
-  runs/16 (+19.5 ps and +5.6 ps).
-- The top `xpc_top` gives **SIGNOFF PASS** on the build of runs/17: setup
-  +9.1 ps at SS, hold +2.3 ps at FF, and DRC, LVS, IR drop, equivalence,
-  gate-level simulation, coverage and mutants all pass. The tile is timed
-  there by its Liberty view. On the 37430e0 build the top's sign-off fails
-  on setup alone, -11.7 ps at SS on 5 endpoints (`lb_data[124]` into the
-  pilot table, whose capture clock runs early), with hold +1.7 ps at FF
-  (runs/18). The miss stands in signoff/pending.
-- The design as a whole is **not signed off**. On the 37430e0 build the
-  project's flat timing, which puts the tile's netlist and SPEF into every
-  instance, misses setup by 12.5 ps at SS on 7 endpoints (the same
-  `lb_data` paths, and `frz_q` into `u_tile0` at -2.0 ps) and hold by 1.7
-  ps at FF on 2 port inputs, which the top's own timing reads at +1.4 ps.
-  The scan inputs, -65.7 ps on runs/17's build, no longer miss. Scan shift
-  through every chain, four-state reset and skew across the hierarchy
-  (67.7 ps at SS) pass (runs/18).
-- Commits 69a3354 to 775fa32 come after the 37430e0 build and have had no
-  make signoff run. They write the 5% OCV into the tile's setup and hold
-  checks, which took flat timing minus the top's own timing on the paths
-  into the tiles from -30 to -40 ps to -14 to -22 ps at SS on runs/17's
-  build, and lower the ECO's tile margin from 40 to 27 ps; they time the
-  top's ports in flat timing from the register that the top's own timing
-  chooses, which gave flat hold at FF +2.3 ps, as sign-off reads it; they
-  keep the ECO's hold buffers off paths through its new repeaters; and they
-  clear, before the ECO route, the nets whose wires would stop the router
-  on DRT-1231, a check that, run on runs/18's ECO database, picks out the
-  net on which that build's route stopped (runs/19). The closing build, one make signoff from an empty build
-  folder, is the next run. It takes about 10 hours here and so spans two
-  sessions on its kept build folder.
+A `make -j2 signoff` of commit 7e5ef8a, from an empty build folder on a new
+machine, is in progress (runs/20). Every later commit up to this README's
+leaves the layout stages' inputs unchanged. So far:
 
-**RTL freeze** is declared on the RTL of commit 47cc001, unchanged since.
-The outlines at freeze are the tile's 61.344 x 117.72 um (58% of the scan
-netlist's cell area) and the die's 524.88 x 262.44 um, derived in
-doc/plan.rst (Sizes). From here an RTL change needs a reason from a report,
-a review or a failing test, written in its commit.
+- The tile `xpc_tile` gives **SIGNOFF PASS** on this build, with setup
+  +1.6 ps at SS and hold +5.5 ps at FF, the figures of runs/18, since its
+  inputs did not change.
+- The top `xpc_top` synthesizes to 51,784 cells, under sign-off's size bar
+  of 52,500, and after its clock tree reads setup -6.3 ps at SS (TNS -10.1
+  ps) and hold +4.6 ps at FF with the flow's own timing (runs/20).
+  At this README's commit the build was in the top's tap balance, ahead of
+  its global and detailed route.
+- The top has **not been signed off** on the current RTL, and the design as
+  a whole is **not signed off**. The rows of signoff/pending and the top's
+  timing figures in the Targets table come from the builds of runs/17 and
+  runs/18, on the RTL before the write-back.
+
+Earlier builds, on the frozen RTL of 47cc001: the top gave SIGNOFF PASS on
+the build of runs/17 (setup +9.1 ps, hold +2.3 ps); on the build of runs/18
+it failed on setup alone (-11.7 ps on `lb_data[124]` into the pilot table),
+and flat timing missed setup by 12.5 ps and hold by 1.7 ps.
+
+**RTL freeze** was declared on the RTL of commit 47cc001. The outlines at
+freeze are the tile's 61.344 x 117.72 um (58% of the scan netlist's cell
+area) and the die's 524.88 x 262.44 um, derived in doc/plan.rst (Sizes).
+An RTL change needs a reason from a report, a review or a failing test,
+written in its commit, as those of 993ee6b to 7e5ef8a give.
 
 Closed:
 
-- Specification, interface tables and review table (three reviews, the last
-  of the burst priority change made at layout); the bit-exact reference model
-  and its vectors.
-- Full-size RTL of both levels, with TAPS = 4 set by trial synthesis; frozen.
-- The testbench: all nine runs pass on the frozen RTL, with coverage and
-  mutants above their bars; CI runs them (`signoff run ... --only
-  lock,design,bench,coverage,mutants`).
+- Specification, interface tables and review table (four reviews, the last
+  of the correction write-back); the bit-exact reference model and its
+  vectors. The model's closed-loop check runs 120 updates through the taps
+  that it applies and holds 0.0756 from the first update to the last (0.674
+  after update 49 without the write-back); a drift check tells the two
+  orders of the update apart, and a dead-element check keeps an element
+  with every bin singular.
+- Full-size RTL of both levels, with TAPS = 4 set by trial synthesis.
+- The testbench: all nine runs pass on the RTL of 7e5ef8a, with coverage
+  (99.4% of lines, 99.5% of branches) and mutants (100%) above their bars;
+  CI runs them (`signoff run ... --only lock,design,bench,coverage,mutants`).
+  The reset run checks both ready outputs from the first cycle in which the
+  top's reset register is low, with beats offered on both ports.
+- The hand-off SDCs of both levels and modes are written by the timer from
+  the project's constraints and read back alone, in an empty folder, with
+  the same constraints and port slacks (tile on its routed netlist, top on
+  its scan netlist; commit 2837d10).
 - The tile through GDS, views and a whole sign-off run (runs/04-tile-route.rst).
 - The top through synthesis, scan, clock trunk, global and detailed routing
   (no violations), extraction, GDS with the tile merged, and views for each
@@ -112,13 +113,27 @@ Closed:
 
 Open:
 
-- The top's setup on the 37430e0 build, -11.7 ps at SS on the loopback
-  port's paths into the pilot table, and flat timing's -12.5 ps on the
-  same paths (runs/18). In runs/17's build the same paths passed.
-- Flat timing's hold at FF, -1.7 ps on the 37430e0 build: the flat check
-  of commit c9391cc reads +1.4 ps on the same netlists, but no make
-  signoff has run it yet. The derated tile views and the 27 ps tile margin
-  are not built either.
+- The make signoff of runs/20 has to finish: the top's route, ECO, views
+  and sign-off, flat timing and the project's checks on the new RTL. Until
+  it does, signoff/pending keeps the misses of runs/18 (top setup -11.7 ps
+  on the loopback port's paths, flat setup -12.5 ps and hold -1.7 ps),
+  which were found on the RTL before the write-back.
+- The hand-off's `make handoff` with the new SDC stages has not run end to
+  end, and the top's hand-off SDC has not been read back on a routed
+  netlist.
+- Detailed routing takes no layer limit of its own, so it is held to the
+  specification's layers only by the global route's guides and by
+  sign-off's routing check. The CI check reads every setting that the flow
+  passes, and finds none above the limit.
+- With the kit's clock-gate views, OpenSTA leaves nearly every tile
+  register unclocked in shift mode, so an integrator who reads the shift
+  SDC with those views sees them untimed. Sign-off and the hand-off step
+  remove the gate's scan-enable condition first; the flow's own sessions and
+  flat timing move the scan_en case only after the SDC is read.
+- In scenario `mix`, update 3 leaves the residual at +8.8 dB: eight bins
+  with a loopback 33 dB down get an inverse about 40 times too large, which
+  spoils the element's whole tap fit. The bench checks the result bit for
+  bit against the model, but the specification has no rule for faded bins.
 - The tile's setup after the scan pin move is +1.6 ps at SS, on the
   direction input's paths into the delay-line clear (runs/19 reads what
   limits them). It passes, and nothing was changed for it.
@@ -130,19 +145,21 @@ Open:
   only a way to save that retry.
 - The integration notes that the requirements list under doc/ are not
   written yet.
-- The mutant check passes with one survivor at each level, 107 in the top
+- The mutant check has shown one survivor at each level, 107 in the top
   (`u_engine.corr_write` stuck at 0 in the logic of
-  `u_engine.corr_read_group_q`) and 108 in the tile (`u_taps.rst` stuck at 0
-  in the clock enable of FIR set 9). Neither can change an output of the
-  top, as the verification notes argue in their section Mutant survivors,
-  so the bench has no test for them. The tile has no bench of its own, so
-  108 shows at the tile's own ports but not through the top.
+  `u_engine.corr_read_group_q`, in the run on commit cb51b18; the run on
+  7e5ef8a killed every mutant) and 108 in the tile
+  (`u_taps.rst` stuck at 0 in the clock enable of FIR set 9). Neither can
+  change an output of the top, as the verification notes argue in their
+  section Mutant survivors, so the bench has no test for them. The tile has
+  no bench of its own, so 108 shows at the tile's own ports but not through
+  the top.
 
 ## Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 build; +19.5 ps before the scan pin move); top, estimated because it rests on the SRAMs' typical-only view and the tile's Liberty view, +9.1 ps (sign-off in make signoff, 022d2fb flow), -11.7 ps on 5 endpoints on the 37430e0 build; flat across the hierarchy -12.5 ps on 7 endpoints (37430e0 build) | runs/18, runs/17 |
+| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 and 7e5ef8a builds; +19.5 ps before the scan pin move); top, on the RTL before the write-back and estimated because it rests on the SRAMs' typical-only view and the tile's Liberty view, +9.1 ps (sign-off in make signoff, 022d2fb flow), -11.7 ps on 5 endpoints on the 37430e0 build; flat across the hierarchy -12.5 ps on 7 endpoints (37430e0 build) | runs/18, runs/17 |
 | hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 build); top, estimated as for setup, +2.3 ps at FF, passes in both modes at every corner (sign-off in make signoff, 022d2fb flow), +1.7 ps on the 37430e0 build; flat -1.7 ps at FF on 2 port inputs (37430e0 build), +1.4 ps with the flat check of c9391cc | runs/18, runs/17, runs/19 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
@@ -155,7 +172,7 @@ Open:
 | SLVT share | at most 25% of cells per level | tile 15.3%, top 6.9% of logic cells after routing | scripts/vt_share.tcl, runs/17 |
 | IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.35% on VDD, 0.33% on VSS (sign-off) | runs/04, runs/17 |
 | port budgets | external delay in `func` of 360 ps on `smp_*`, 490 ps on `lb_*`, 405 ps on `bw_*` and 450 ps on the other ports | checked by sign-off; met on runs/17's build, missed by 11.7 ps on `lb_data` on the 37430e0 build | signoff/xpc_top.limits.toml, runs/17, runs/18 |
-| cells | estimates of 26,000 a tile and 17,500 of top logic, about 226,000 placed in all (each level's limit is twice its estimate) | 8 x 28,315 + 50,594 = 277,114 after synthesis, 23% over the estimate before any buffer is placed | runs/18 (runs/signoff.csv) |
+| cells | estimates of 26,000 a tile and 17,500 of top logic, about 226,000 placed in all (each level's limit is twice its estimate) | 8 x 28,315 + 51,784 = 278,304 after synthesis (commit 7e5ef8a), 23% over the estimate before any buffer is placed; the top is under sign-off's size bar of 52,500 | runs/20 (tile: runs/signoff.csv; top: its synthesis report) |
 
 ## Building and testing
 
