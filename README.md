@@ -145,15 +145,13 @@ Open:
   only a way to save that retry.
 - The integration notes that the requirements list under doc/ are not
   written yet.
-- The mutant check has shown one survivor at each level, 107 in the top
-  (`u_engine.corr_write` stuck at 0 in the logic of
-  `u_engine.corr_read_group_q`, in the run on commit cb51b18; the run on
-  7e5ef8a killed every mutant) and 108 in the tile
-  (`u_taps.rst` stuck at 0 in the clock enable of FIR set 9). Neither can
-  change an output of the top, as the verification notes argue in their
-  section Mutant survivors, so the bench has no test for them. The tile has
-  no bench of its own, so 108 shows at the tile's own ports but not through
-  the top.
+- The mutant check has one survivor, 108 in the tile (`u_taps.rst` stuck at
+  0 in the clock enable of FIR set 9), which cannot change an output of the
+  top, as the verification notes argue in their section Mutant survivors,
+  so the bench has no test for it. The tile has no bench of its own, so it
+  shows at the tile's own ports but not through the top. The top's mutant
+  of `corr_write` in the load of `u_engine.corr_read_group_q`, a survivor
+  on the frozen RTL, is caught on the RTL of 7e5ef8a (bench run `frames`).
 
 ## Targets
 
