@@ -83,8 +83,28 @@ detailed placement             195 s      +0.9 ps with ideal clocks
                                           (runs/18: +1.4 ps), 84,516 cells
 clock tree and repair          624 s      -6.3 ps, TNS -10.1 ps, hold +4.6
                                           ps at FF (runs/18: -35.1 ps)
+tap balance on the global      549 s      taps from 622 to 830 ps before
+route                                     the round, up to 8 buffers each
+global route and repair        2,044 s    -69.9 ps, TNS -34.5 ns, 1,079
+                                          endpoints (runs/18: -47.8 ps,
+                                          TNS -2.03 ns, 92 endpoints);
+                                          overflow 1 gcell on M4
 =============================  =========  ===================================
 
 The worst paths after the clock tree are a scan input into the first
 beam-weight stage (-6.3 ps) and ``lb_data[122]`` into ``cal_error`` and the
 pilot table (-1.3 ps and less). No path of the write-back is among them.
+
+
+The global route stage misses by far more than in runs/18, and the cause is
+the clock, not the write-back. The tap balance routes the design globally
+and reads the taps' arrivals on those wires: the east half of the trunk
+came out slow there (taps of columns 4 to 7 at 684 to 830 ps against 622 to
+643 ps in the west, ``clk_tap_south_4`` the latest), and the round gave the
+west taps up to eight delay buffers to meet it. The next stage routes again
+from scratch, and on its wires the east half is the fast one
+(``clk_tap_south_4`` 678 ps, ``clk_tap_north_0`` 847 ps). Its worst paths
+start at ``u_engine.corr_read_group_q``, clocked at 842.7 ps, and end in
+the smoothing stage, clocked at 675.3 ps, 167 ps of skew against them. The ECO stage balances the taps again on
+the extracted wires and can take the last buffers out of a tap's chain.
+
