@@ -89,7 +89,20 @@ global route and repair        2,044 s    -69.9 ps, TNS -34.5 ns, 1,079
                                           endpoints (runs/18: -47.8 ps,
                                           TNS -2.03 ns, 92 endpoints);
                                           overflow 1 gcell on M4
+detailed route                 3,158 s    0 violations
+ECO                            489 s      routed -75.4 ps (TNS -32.3 ns),
+                                          after tap balance and sizing
+                                          -33.4 ps, after useful skew -10.3
+                                          ps (TNS -0.20 ns)
 =============================  =========  ===================================
+
+The ECO moved the taps by -2 to +6 delay buffers toward a mean of 788.1 ps
+(``clk_tap_south_4`` +6 from 634.9 ps, the west taps -1 or -2), resized
+736 cells for setup, gave 181 registers a clock delay buffer, split 56 long
+routed wires and added 502 hold buffers (103 in runs/18). The worst setup
+paths after it are ``lb_data[127]`` into the pilot table (-10.3 ps), the
+family that missed in runs/18. Before the hold buffers, hold at FF read
+-21.6 ps in the matrix product's ``combined_q``.
 
 The worst paths after the clock tree are a scan input into the first
 beam-weight stage (-6.3 ps) and ``lb_data[122]`` into ``cal_error`` and the

@@ -60,4 +60,7 @@ top ECO trial 14       bbd9fec  top     ECO stage, no route   -23.5      -23.5  
 top ECO trial 15       bbd9fec  top     ECO stage, no route   -24.6      -24.6        122 buffers                      derated view, 22 ps    19-closing-fixes.rst
 tile route 5           7e5ef8a  tile    sign-off (PASS)       +1.6       0            +5.5 FF          0         0     5,037 / 38,934         20-correction-write-back.rst
 top placement 9        7e5ef8a  top     clock tree            -6.3       -10.1        +4.6 FF                          84,738 / 84,516        20-correction-write-back.rst
+top route 14           7e5ef8a  top     global route          -69.9      -34,474      -73.7 FF         1                                      20-correction-write-back.rst
+top route 14           7e5ef8a  top     detailed route        -75.4      -32,347      -85.8 FF         0         0     extracted, before ECO  20-correction-write-back.rst
+top route 14 ECO       7e5ef8a  top     ECO stage             -10.3      -199.5       502 buffers      0               181 skew buffers       20-correction-write-back.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================
