@@ -94,6 +94,10 @@ ECO                            489 s      routed -75.4 ps (TNS -32.3 ns),
                                           after tap balance and sizing
                                           -33.4 ps, after useful skew -10.3
                                           ps (TNS -0.20 ns)
+ECO route                      2,082 s    0 violations, one attempt, 962
+                                          nets cleared before it
+final                          138 s      -33.8 ps, TNS -0.52 ns; hold -1.5
+                                          ps at FF (TNS -5.8 ps)
 =============================  =========  ===================================
 
 The ECO moved the taps by -2 to +6 delay buffers toward a mean of 788.1 ps
@@ -120,4 +124,35 @@ from scratch, and on its wires the east half is the fast one
 start at ``u_engine.corr_read_group_q``, clocked at 842.7 ps, and end in
 the smoothing stage, clocked at 675.3 ps, 167 ps of skew against them. The ECO stage balances the taps again on
 the extracted wires and can take the last buffers out of a tap's chain.
+
+The ECO route cleared 962 nets whose M2 wire meets an M2 pin away from its
+access points (runs/19) and routed in one attempt with no violation, where
+runs/16 and runs/18 each stopped once on DRT-1231.
+
+The final stage's own report, on the routed and extracted design::
+
+    setup_SS_wns_ps -33.8
+    setup_SS_tns_ps -524.8
+    hold_FF_wns_ps -1.5
+
+    Startpoint: lb_data[123] (input port clocked by clk)
+    Endpoint: u_engine.upd_pilot[118]$_SDFFE_PN0P_
+                          789.6  789.6   clock network delay (propagated)
+                          490.0 1279.6 v input external delay
+        46   67.6   58.1   40.8 1483.5 v place27052/Y (BUFx12_ASAP7_75t_SL)
+                          701.8 1605.8   clock network delay (propagated)
+                                 -33.8   slack (VIOLATED)
+
+The loopback port's configuration decode into the pilot table is again the
+worst path: the capture register's clock is 88 ps ahead of the port
+reference, and 308 ps of decode and a 46-load buffer sit between the port
+and the register. The hold misses are ``scan_en`` and ``scan_in[8]`` into
+their first registers (-1.5 ps and less). The top's own clock spread is
+98.6 ps at SS (695.2 to 793.8 ps over 10,607 sinks), against 67.7 ps for
+the whole hierarchy in runs/18, from the taps that the two global routes
+placed differently.
+
+Not run at this record's commit: the top's views were being written, and
+its sign-off, flat timing, skew across the hierarchy, scan shift, reset and
+the SLVT and utilization checks had not started.
 

@@ -35,8 +35,11 @@ leaves the layout stages' inputs unchanged. So far:
 - The top `xpc_top` synthesizes to 51,784 cells, under sign-off's size bar
   of 52,500, and after its clock tree reads setup -6.3 ps at SS (TNS -10.1
   ps) and hold +4.6 ps at FF with the flow's own timing (runs/20).
-  At this README's commit the build was in the top's tap balance, ahead of
-  its global and detailed route.
+  It routed with no violation, and the ECO route ran in one attempt. The
+  final stage's own report reads setup -33.8 ps at SS (TNS -0.52 ns), on
+  `lb_data` into the pilot table, and hold -1.5 ps at FF on `scan_en`; the
+  top's own clock spread is 98.6 ps at SS. At this README's commit the top's
+  views were being written, ahead of its sign-off and the project's checks.
 - The top has **not been signed off** on the current RTL, and the design as
   a whole is **not signed off**. The rows of signoff/pending and the top's
   timing figures in the Targets table come from the builds of runs/17 and
