@@ -152,6 +152,8 @@ their first registers (-1.5 ps and less). The top's own clock spread is
 the whole hierarchy in runs/18, from the taps that the two global routes
 placed differently.
 
+The layout after the ECO route is runs/img/top-route-20.png.
+
 Not run at this record's commit: the top's views were being written, and
 its sign-off, flat timing, skew across the hierarchy, scan shift, reset and
 the SLVT and utilization checks had not started.

@@ -8,7 +8,7 @@ top level (`xpc_top`) turns coupler loopback measurements into new taps and
 writes them into the bank that the current TDD direction is not using. A
 256-bit beam-weight bus crosses the block through two pipeline stages.
 
-![xpc_top after routing and its ECO, runs/17](runs/img/top-route-17.png)
+![xpc_top after routing and its ECO, runs/20](runs/img/top-route-20.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
