@@ -154,7 +154,40 @@ placed differently.
 
 The layout after the ECO route is runs/img/top-route-20.png.
 
-Not run at this record's commit: the top's views were being written, and
-its sign-off, flat timing, skew across the hierarchy, scan shift, reset and
-the SLVT and utilization checks had not started.
+The top's sign-off, at this record's commit, had
+reported these groups (DRC, routing, power, IR drop, gate-level simulation
+and the rest were still running)::
 
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  equiv        6 of 6 items passed, 132 s
+    PASS  bench        12 of 12 items passed, 496 s
+    FAIL  slack        33 of 36 items passed, 501 s
+          fail hold/func/FF: -0.001059 ns (at least 0), scan_in[8] to
+          u_tile4/scan_in[0]; 2 of 24734 endpoints miss
+          fail hold/shift/FF: -0.001059 ns (at least 0), scan_in[8] to
+          u_tile4/scan_in[0]; 2 of 24734 endpoints miss
+          fail setup/func/SS: -0.033695 ns (at least 0), lb_data[123] to
+          u_engine.upd_pilot[118]$_SDFFE_PN0P_/D; 52 of 24734 endpoints
+          miss, by 0.5215 ns in all
+    PASS  coverage     3 of 3 items passed, 533 s
+    PASS  mutants      2 of 2 items passed, 950 s
+    PASS  lvs          7 of 7 items passed, 738 s
+
+Lock, placement, design, structure, crossings, grid, macros, parasitics,
+electrical and corners passed as well. The project's scan shift through
+all 20 chains (40,039 flops) and the four-state reset simulation passed on
+the final netlists; flat timing was writing its views. signoff/pending now
+holds the three slack misses with these figures.
+
+=====================  ==============  ==============
+figure                 runs/18         this run
+=====================  ==============  ==============
+top setup at SS        -11.7 ps, 5     -33.7 ps, 52
+(sign-off)             endpoints       endpoints
+top hold at FF         +1.7 ps         -1.1 ps, 2
+(sign-off)                             endpoints
+ECO route attempts     2               1
+=====================  ==============  ==============
+
+Not run at this record's commit: the rest of the top's sign-off, flat
+timing, skew across the hierarchy and the SLVT and utilization checks.

@@ -38,12 +38,19 @@ leaves the layout stages' inputs unchanged. So far:
   It routed with no violation, and the ECO route ran in one attempt. The
   final stage's own report reads setup -33.8 ps at SS (TNS -0.52 ns), on
   `lb_data` into the pilot table, and hold -1.5 ps at FF on `scan_en`; the
-  top's own clock spread is 98.6 ps at SS. At this README's commit the top's
-  views were being written, ahead of its sign-off and the project's checks.
-- The top has **not been signed off** on the current RTL, and the design as
-  a whole is **not signed off**. The rows of signoff/pending and the top's
-  timing figures in the Targets table come from the builds of runs/17 and
-  runs/18, on the RTL before the write-back.
+  top's own clock spread is 98.6 ps at SS.
+- The top's sign-off on this build was still running at this README's
+  commit. It had failed on slack (setup -33.7 ps at SS on 52 endpoints,
+  `lb_data[123]` into the pilot table; hold -1.1 ps at FF on 2 endpoints,
+  `scan_in[8]` into `u_tile4`, in both modes) and passed size, equivalence,
+  bench, coverage, mutants, LVS and eight other groups; DRC, routing, power
+  and IR drop had not reported. Scan shift through all 20 chains and the
+  four-state reset simulation pass on its netlists; flat timing and skew
+  across the hierarchy had not reported.
+- The top is **not signed off** on the current RTL, and the design as a
+  whole is **not signed off**. signoff/pending holds the three slack
+  misses of runs/20 and the flat-timing miss of runs/18, which was found on
+  the RTL before the write-back.
 
 Earlier builds, on the frozen RTL of 47cc001: the top gave SIGNOFF PASS on
 the build of runs/17 (setup +9.1 ps, hold +2.3 ps); on the build of runs/18
@@ -160,8 +167,8 @@ Open:
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 and 7e5ef8a builds; +19.5 ps before the scan pin move); top, on the RTL before the write-back and estimated because it rests on the SRAMs' typical-only view and the tile's Liberty view, +9.1 ps (sign-off in make signoff, 022d2fb flow), -11.7 ps on 5 endpoints on the 37430e0 build; flat across the hierarchy -12.5 ps on 7 endpoints (37430e0 build) | runs/18, runs/17 |
-| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 build); top, estimated as for setup, +2.3 ps at FF, passes in both modes at every corner (sign-off in make signoff, 022d2fb flow), +1.7 ps on the 37430e0 build; flat -1.7 ps at FF on 2 port inputs (37430e0 build), +1.4 ps with the flat check of c9391cc | runs/18, runs/17, runs/19 |
+| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 and 7e5ef8a builds; +19.5 ps before the scan pin move); top, estimated, -33.7 ps on 52 endpoints (sign-off, 7e5ef8a build, runs/20); top, on the RTL before the write-back and estimated because it rests on the SRAMs' typical-only view and the tile's Liberty view, +9.1 ps (sign-off in make signoff, 022d2fb flow), -11.7 ps on 5 endpoints on the 37430e0 build; flat across the hierarchy -12.5 ps on 7 endpoints (37430e0 build) | runs/18, runs/17 |
+| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 and 7e5ef8a builds); top, estimated, -1.1 ps at FF on 2 scan endpoints (sign-off, 7e5ef8a build, runs/20); top, on the RTL before the write-back, estimated as for setup, +2.3 ps at FF, passes in both modes at every corner (sign-off in make signoff, 022d2fb flow), +1.7 ps on the 37430e0 build; flat -1.7 ps at FF on 2 port inputs (37430e0 build), +1.4 ps with the flat check of c9391cc | runs/18, runs/17, runs/19 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
