@@ -174,10 +174,20 @@ and the rest were still running)::
     PASS  lvs          7 of 7 items passed, 738 s
 
 Lock, placement, design, structure, crossings, grid, macros, parasitics,
-electrical and corners passed as well. The project's scan shift through
-all 20 chains (40,039 flops) and the four-state reset simulation passed on
-the final netlists; flat timing was writing its views. signoff/pending now
-holds the three slack misses with these figures.
+electrical, corners, power, exceptions, clocks, constrained, sdc, IR drop,
+gate-level simulation, routing and rtl passed as well. The project's scan
+shift through all 20 chains (40,039 flops) and the four-state reset
+simulation passed on the final netlists. Flat timing ended::
+
+    FAIL flat-timing: timing flat func SS: setup WNS -33.4 ps, TNS -509.6 ps
+    on 53 endpoints; timing flat func FF: setup WNS 116.2 ps, hold WNS 0.3
+    ps; timing flat shift SS: setup WNS 3355.1 ps, hold WNS 16.4 ps; timing
+    flat shift FF: setup WNS 4365.2 ps
+
+with ``lb_data[123]`` into the pilot table as its worst path, and the port
+reference at ``u_cdl0.wdata_q[10]``. Its hold passes where the top's own
+sign-off misses by 1.1 ps on ``scan_in[8]``. signoff/pending holds the
+three slack misses and the flat-timing miss with these figures.
 
 =====================  ==============  ==============
 figure                 runs/18         this run
@@ -189,5 +199,5 @@ top hold at FF         +1.7 ps         -1.1 ps, 2
 ECO route attempts     2               1
 =====================  ==============  ==============
 
-Not run at this record's commit: the rest of the top's sign-off, flat
-timing, skew across the hierarchy and the SLVT and utilization checks.
+Not finished at this record's commit: the top's DRC, skew across the
+hierarchy and the SLVT and utilization checks.

@@ -43,14 +43,15 @@ leaves the layout stages' inputs unchanged. So far:
   commit. It had failed on slack (setup -33.7 ps at SS on 52 endpoints,
   `lb_data[123]` into the pilot table; hold -1.1 ps at FF on 2 endpoints,
   `scan_in[8]` into `u_tile4`, in both modes) and passed size, equivalence,
-  bench, coverage, mutants, LVS and eight other groups; DRC, routing, power
-  and IR drop had not reported. Scan shift through all 20 chains and the
-  four-state reset simulation pass on its netlists; flat timing and skew
-  across the hierarchy had not reported.
+  bench, coverage, mutants, LVS, power, IR drop, routing, gate-level
+  simulation, rtl and eleven other groups; DRC had not reported. Scan
+  shift through all 20 chains and the four-state reset simulation pass on
+  its netlists. Flat timing misses setup by 33.4 ps at SS on 53 endpoints
+  (the same `lb_data` paths) and passes hold (+0.3 ps at FF, both modes);
+  skew across the hierarchy had not reported.
 - The top is **not signed off** on the current RTL, and the design as a
   whole is **not signed off**. signoff/pending holds the three slack
-  misses of runs/20 and the flat-timing miss of runs/18, which was found on
-  the RTL before the write-back.
+  misses and the flat-timing miss of runs/20.
 
 Earlier builds, on the frozen RTL of 47cc001: the top gave SIGNOFF PASS on
 the build of runs/17 (setup +9.1 ps, hold +2.3 ps); on the build of runs/18
