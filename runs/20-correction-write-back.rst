@@ -199,5 +199,16 @@ top hold at FF         +1.7 ps         -1.1 ps, 2
 ECO route attempts     2               1
 =====================  ==============  ==============
 
-Not finished at this record's commit: the top's DRC, skew across the
-hierarchy and the SLVT and utilization checks.
+The project's other checks passed::
+
+    PASS hier-skew: skew flat func SS: skew 64.0 ps on timed paths,
+    insertion 636.0 to 793.8 ps; ... FF: skew 40.0 ps
+    PASS vt-share: xpc_tile SLVT share: 15.75% of 38934 logic cells ...;
+    xpc_top SLVT share: 6.53% of 68137 logic cells
+    PASS tile-util: tile utilization: start 57.97% ..., final 72.07%
+
+The top's own spread of 98.6 ps at the final stage is over all its sinks;
+on timed paths across the hierarchy the skew is 64.0 ps.
+
+Not finished at this record's commit: the top's DRC, the last group of its
+sign-off.

@@ -47,8 +47,9 @@ leaves the layout stages' inputs unchanged. So far:
   simulation, rtl and eleven other groups; DRC had not reported. Scan
   shift through all 20 chains and the four-state reset simulation pass on
   its netlists. Flat timing misses setup by 33.4 ps at SS on 53 endpoints
-  (the same `lb_data` paths) and passes hold (+0.3 ps at FF, both modes);
-  skew across the hierarchy had not reported.
+  (the same `lb_data` paths) and passes hold (+0.3 ps at FF, both modes).
+  Skew across the hierarchy (64.0 ps at SS), the SLVT share (tile 15.75%,
+  top 6.53%) and the tile's utilization pass.
 - The top is **not signed off** on the current RTL, and the design as a
   whole is **not signed off**. signoff/pending holds the three slack
   misses and the flat-timing miss of runs/20.
@@ -173,12 +174,12 @@ Open:
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
-| clock skew | 100 ps across the hierarchy | 67.7 ps at SS on timed paths across both levels, routed and extracted (insertion 506.0 to 679.1 ps, 37430e0 build; 48.3 ps on runs/17's); sign-off's port skew passes | scripts/clock_skew.tcl, runs/18 |
+| clock skew | 100 ps across the hierarchy | 64.0 ps at SS on timed paths across both levels, routed and extracted (insertion 636.0 to 793.8 ps, 7e5ef8a build; 67.7 ps on runs/18's, 48.3 ps on runs/17's); sign-off's port skew passes | scripts/clock_skew.tcl, runs/20 |
 | floorplan | 2:1, samples south, loopback north, bus west to east | 524.88 x 262.44 um, pin sides checked | scripts/check_floorplan.tcl |
 | tile utilization | 58% at start | 58.0% (61.344 x 117.72 um) | scripts/check_floorplan.tcl, scripts/tile_utilization.tcl |
 | plain channels | at most 12 um | 2.59 um between tiles, 11.23 um in the middle | flow/top_floorplan.tcl report |
 | layers | tile M1 to M6, top to M7, M8 and M9 power | flow settings checked | scripts/check_layers.tcl, scripts/check_floorplan.tcl (pins) |
-| SLVT share | at most 25% of cells per level | tile 15.3%, top 6.9% of logic cells after routing | scripts/vt_share.tcl, runs/17 |
+| SLVT share | at most 25% of cells per level | tile 15.75%, top 6.53% of logic cells after routing (7e5ef8a build) | scripts/vt_share.tcl, runs/20 |
 | IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.35% on VDD, 0.33% on VSS (sign-off) | runs/04, runs/17 |
 | port budgets | external delay in `func` of 360 ps on `smp_*`, 490 ps on `lb_*`, 405 ps on `bw_*` and 450 ps on the other ports | checked by sign-off; met on runs/17's build, missed by 11.7 ps on `lb_data` on the 37430e0 build | signoff/xpc_top.limits.toml, runs/17, runs/18 |
 | cells | estimates of 26,000 a tile and 17,500 of top logic, about 226,000 placed in all (each level's limit is twice its estimate) | 8 x 28,315 + 51,784 = 278,304 after synthesis (commit 7e5ef8a), 23% over the estimate before any buffer is placed; the top is under sign-off's size bar of 52,500 | runs/20 (tile: runs/signoff.csv; top: its synthesis report) |
