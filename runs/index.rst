@@ -64,5 +64,5 @@ top route 14           7e5ef8a  top     global route          -69.9      -34,474
 top route 14           7e5ef8a  top     detailed route        -75.4      -32,347      -85.8 FF         0         0     extracted, before ECO  20-correction-write-back.rst
 top route 14 ECO       7e5ef8a  top     ECO stage             -10.3      -199.5       502 buffers      0               181 skew buffers       20-correction-write-back.rst
 top route 14 final     7e5ef8a  top     final (flow report)   -33.8      -524.8       -1.5 FF          0         0     85,200 design area     20-correction-write-back.rst
-top route 14 sign-off  7e5ef8a  top     sign-off (FAIL)       -33.7      -521.5       -1.1 FF          0               DRC still running      20-correction-write-back.rst
+top route 14 sign-off  7e5ef8a  top     sign-off (FAIL)       -33.7      -521.5       -1.1 FF          0         0     28 groups pass         20-correction-write-back.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

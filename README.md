@@ -39,12 +39,12 @@ leaves the layout stages' inputs unchanged. So far:
   final stage's own report reads setup -33.8 ps at SS (TNS -0.52 ns), on
   `lb_data` into the pilot table, and hold -1.5 ps at FF on `scan_en`; the
   top's own clock spread is 98.6 ps at SS.
-- The top's sign-off on this build was still running at this README's
-  commit. It had failed on slack (setup -33.7 ps at SS on 52 endpoints,
+- The top's sign-off on this build ends in SIGNOFF FAIL on slack alone
+  (28 groups pass, DRC among them; power 190.7 mW): setup -33.7 ps at SS on 52 endpoints,
   `lb_data[123]` into the pilot table; hold -1.1 ps at FF on 2 endpoints,
-  `scan_in[8]` into `u_tile4`, in both modes) and passed size, equivalence,
-  bench, coverage, mutants, LVS, power, IR drop, routing, gate-level
-  simulation, rtl and eleven other groups; DRC had not reported. Scan
+  `scan_in[8]` into `u_tile4`, in both modes). Size, equivalence, bench,
+  coverage, mutants, DRC, LVS, power, IR drop, routing, gate-level
+  simulation and rtl are among the groups that pass. Scan
   shift through all 20 chains and the four-state reset simulation pass on
   its netlists. Flat timing misses setup by 33.4 ps at SS on 53 endpoints
   (the same `lb_data` paths) and passes hold (+0.3 ps at FF, both modes).
