@@ -230,7 +230,10 @@ $(TOP_STAMPS)/5_2_route.stamp: $(TOP_STAMPS)/5_1_grt.stamp FORCE
 # the changes (flow/top_eco_route.sh).
 TOP_TAP_STEP ?= 25
 TOP_HOLD_CELL ?= BUFx2_ASAP7_75t_R
-TOP_ECO_HOLD_MARGIN ?= 4
+# The final stage of runs/20 read -1.5 ps of hold at FF after a repair to
+# 4 ps (scan_in[8] into tile 4's scan input, -1.1 ps at sign-off): the ECO
+# route moves such a path by more than 5 ps.
+TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_SETUP_GUARD ?= 50
 TOP_ECO_WIRE_SLEW ?= 250
 TOP_WIRE_BUFFER ?= BUFx12f_ASAP7_75t_L

@@ -78,9 +78,18 @@ proc tap_groups {} {
   return $means
 }
 
-proc balance_taps {round step file} {
+# With target median, the groups are brought to the median group instead of
+# the latest, and the groups later than it are left as they are.
+proc balance_taps {round step file {target latest}} {
   set means [tap_groups]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {$target eq "median"} {
+    set sorted [lsort -real [dict values $means]]
+    set latest [lindex $sorted [expr {[llength $sorted] / 2}]]
+  } elseif {$target eq "latest"} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  } else {
+    error "balance_taps: unknown target $target"
+  }
   set handle [open $file a]
   dict for {name mean} $means {
     set count [expr {int(floor(($latest - $mean) / $step + 0.3))}]

@@ -51,6 +51,9 @@ module xpc_lb_rx (
   logic          enable_q;
   logic [15:0]   mask_q;
   logic [127:0]  pilot_q;
+  logic          write_mask_q;   // configuration write of the beat before
+  logic          write_pilot_lo_q;
+  logic          write_pilot_hi_q;
   logic          ctrl_seen_q;
   logic [1:0]    ctrl_data_q;
   logic          cap_we_q;
@@ -172,6 +175,25 @@ module xpc_lb_rx (
     end
   end
 
+  // The mask and the pilots are written one cycle after their beat, from
+  // the beat's copy in cap_wdata_q, so that the address decode does not
+  // reach their 80 registers from the port in one cycle. The engine takes
+  // them only at the start of an update, which comes at least 1,025 cycles
+  // after the last beat of a configuration packet ahead of it, so the extra
+  // cycle is not seen at the ports. The enable is written at once, because
+  // the next packet's header reads it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_mask_q <= 1'b0;
+      write_pilot_lo_q <= 1'b0;
+      write_pilot_hi_q <= 1'b0;
+    end else begin
+      write_mask_q <= beat & (state_q == CONFIG) & (field == ADDR_MASK);
+      write_pilot_lo_q <= beat & (state_q == CONFIG) & (field == ADDR_PILOT_LO);
+      write_pilot_hi_q <= beat & (state_q == CONFIG) & (field == ADDR_PILOT_HI);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_q <= 1'b1;
@@ -181,14 +203,14 @@ module xpc_lb_rx (
       if (config_end && ctrl_seen) begin
         enable_q <= ctrl_data[0];
       end
-      if (beat && state_q == CONFIG && field == ADDR_MASK) begin
-        mask_q <= lb_data[15:0];
+      if (write_mask_q) begin
+        mask_q <= cap_wdata_q[15:0];
       end
-      if (beat && state_q == CONFIG && field == ADDR_PILOT_LO) begin
-        pilot_q[63:0] <= lb_data[63:0];
+      if (write_pilot_lo_q) begin
+        pilot_q[63:0] <= cap_wdata_q[63:0];
       end
-      if (beat && state_q == CONFIG && field == ADDR_PILOT_HI) begin
-        pilot_q[127:64] <= lb_data[63:0];
+      if (write_pilot_hi_q) begin
+        pilot_q[127:64] <= cap_wdata_q[63:0];
       end
     end
   end
