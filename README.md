@@ -11,45 +11,45 @@ writes them into the bank that the current TDD direction is not using. A
 ![xpc_top after routing and its ECO, runs/20](runs/img/top-route-20.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review findings are in
+in [doc/interface.rst](doc/interface.rst), the notes for chip integration in
+[doc/integration.rst](doc/integration.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 [runs/](runs/index.rst).
 
 ## Status
 
-The RTL changed after freeze in commits 993ee6b to 7e5ef8a, each with its
-reason: the engine writes the fitted taps' response back as the stored
-correction, so that repeated updates hold instead of winding up; an element
-whose every bin is singular keeps its taps; and `lb_ready` is low from the
-first cycle of a reset. The hand-off SDCs are now written by the timer
-(commit 2837d10), and the CI check of routing layers reads every stage's
-settings (commit bb16a64).
+The RTL changed after freeze in commits 993ee6b to 7e5ef8a and in 94ef0ca,
+each with its reason: the engine writes the fitted taps' response back as
+the stored correction, so that repeated updates hold instead of winding up;
+an element whose every bin is singular keeps its taps; `lb_ready` is low
+from the first cycle of a reset; and the loopback receiver writes the mask
+and pilot registers one cycle after their beat, so that the address decode
+no longer runs from the port into 80 registers (the top's worst path in
+runs/20). The hand-off SDCs are written by the timer (commit 2837d10), and
+the CI check of routing layers reads every stage's settings (commit
+bb16a64).
 
-A `make -j2 signoff` of commit 7e5ef8a, from an empty build folder on a new
-machine, is in progress (runs/20). Every later commit up to this README's
-leaves the layout stages' inputs unchanged. So far:
+A `make -j2 signoff` of commit 94ef0ca is in progress (runs/21). Its top
+synthesizes to 51,674 cells, and the bench, coverage and mutants pass on
+its RTL (`signoff run ... --only lock,design,bench,coverage,mutants`,
+mutants 100% of the sample). The figures below are from runs/20, the
+`make -j2 signoff` of commit 7e5ef8a:
 
-- The tile `xpc_tile` gives **SIGNOFF PASS** on this build, with setup
-  +1.6 ps at SS and hold +5.5 ps at FF, the figures of runs/18, since its
-  inputs did not change.
-- The top `xpc_top` synthesizes to 51,784 cells, under sign-off's size bar
-  of 52,500, and after its clock tree reads setup -6.3 ps at SS (TNS -10.1
-  ps) and hold +4.6 ps at FF with the flow's own timing (runs/20).
-  It routed with no violation, and the ECO route ran in one attempt. The
-  final stage's own report reads setup -33.8 ps at SS (TNS -0.52 ns), on
-  `lb_data` into the pilot table, and hold -1.5 ps at FF on `scan_en`; the
-  top's own clock spread is 98.6 ps at SS.
-- The top's sign-off on this build ends in SIGNOFF FAIL on slack alone
-  (28 groups pass, DRC among them; power 190.7 mW): setup -33.7 ps at SS on 52 endpoints,
+- The tile `xpc_tile` gives **SIGNOFF PASS**, with setup +1.6 ps at SS and
+  hold +5.5 ps at FF, the figures of runs/18, since its inputs did not
+  change.
+- The top `xpc_top` synthesized to 51,784 cells, under sign-off's size bar
+  of 52,500. It routed with no violation, and the ECO route ran in one
+  attempt. Its sign-off ends in SIGNOFF FAIL on slack alone (28 groups
+  pass, DRC, LVS, IR drop, equivalence and gate-level simulation among
+  them; power 190.7 mW): setup -33.7 ps at SS on 52 endpoints,
   `lb_data[123]` into the pilot table; hold -1.1 ps at FF on 2 endpoints,
-  `scan_in[8]` into `u_tile4`, in both modes). Size, equivalence, bench,
-  coverage, mutants, DRC, LVS, power, IR drop, routing, gate-level
-  simulation and rtl are among the groups that pass. Scan
-  shift through all 20 chains and the four-state reset simulation pass on
-  its netlists. Flat timing misses setup by 33.4 ps at SS on 53 endpoints
-  (the same `lb_data` paths) and passes hold (+0.3 ps at FF, both modes).
-  Skew across the hierarchy (64.0 ps at SS), the SLVT share (tile 15.75%,
-  top 6.53%) and the tile's utilization pass.
+  `scan_in[8]` into `u_tile4`, in both modes. Scan shift through all 20
+  chains and the four-state reset simulation pass on its netlists. Flat
+  timing misses setup by 33.4 ps at SS on 53 endpoints (the same `lb_data`
+  paths) and passes hold (+0.3 ps at FF, both modes). Skew across the
+  hierarchy (64.0 ps at SS), the SLVT share (tile 15.75%, top 6.53%) and
+  the tile's utilization pass.
 - The top is **not signed off** on the current RTL, and the design as a
   whole is **not signed off**. signoff/pending holds the three slack
   misses and the flat-timing miss of runs/20.
@@ -75,6 +75,8 @@ Closed:
   orders of the update apart, and a dead-element check keeps an element
   with every bin singular.
 - Full-size RTL of both levels, with TAPS = 4 set by trial synthesis.
+- Integration notes for the chip (doc/integration.rst): the hand-off views,
+  pin sides, power, clock and port budgets, reset and the scan chains.
 - The testbench: all nine runs pass on the RTL of 7e5ef8a, with coverage
   (99.4% of lines, 99.5% of branches) and mutants (100%) above their bars;
   CI runs them (`signoff run ... --only lock,design,bench,coverage,mutants`).
@@ -125,11 +127,8 @@ Closed:
 
 Open:
 
-- The make signoff of runs/20 has to finish: the top's route, ECO, views
-  and sign-off, flat timing and the project's checks on the new RTL. Until
-  it does, signoff/pending keeps the misses of runs/18 (top setup -11.7 ps
-  on the loopback port's paths, flat setup -12.5 ps and hold -1.7 ps),
-  which were found on the RTL before the write-back.
+- The make signoff of runs/21 has to finish: the top's layout, sign-off,
+  flat timing and the project's checks on the RTL of 94ef0ca.
 - The hand-off's `make handoff` with the new SDC stages has not run end to
   end, and the top's hand-off SDC has not been read back on a routed
   netlist.
@@ -155,8 +154,6 @@ Open:
 - The pre-emptive clearing of the ECO route has not yet been through a
   route; the retry on a named pin stays behind it, and ECO_CLEAR_PINS is
   only a way to save that retry.
-- The integration notes that the requirements list under doc/ are not
-  written yet.
 - The mutant check has one survivor, 108 in the tile (`u_taps.rst` stuck at
   0 in the clock enable of FIR set 9), which cannot change an output of the
   top, as the verification notes argue in their section Mutant survivors,
