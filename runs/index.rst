@@ -65,4 +65,10 @@ top route 14           7e5ef8a  top     detailed route        -75.4      -32,347
 top route 14 ECO       7e5ef8a  top     ECO stage             -10.3      -199.5       502 buffers      0               181 skew buffers       20-correction-write-back.rst
 top route 14 final     7e5ef8a  top     final (flow report)   -33.8      -524.8       -1.5 FF          0         0     85,200 design area     20-correction-write-back.rst
 top route 14 sign-off  7e5ef8a  top     sign-off (FAIL)       -33.7      -521.5       -1.1 FF          0         0     28 groups pass         20-correction-write-back.rst
+tile route 6           94ef0ca  tile    sign-off (PASS)       +1.6       0            +5.5 FF          0         0     5,037 / 38,934         21-configuration-write-stage.rst
+top placement 10       94ef0ca  top     clock tree            -5.5       -16.1        +6.9 FF                          84,839 / 79,021        21-configuration-write-stage.rst
+top route 15           94ef0ca  top     global route          -123.4     -6,476       -33.4 FF         0               85,142 / 80,110        21-configuration-write-stage.rst
+top route 15           94ef0ca  top     detailed route        -53.1      -2,754       -38.3 FF         0         0     extracted, before ECO  21-configuration-write-stage.rst
+top route 15 ECO       94ef0ca  top     ECO stage             +3.9       0            456 buffers      0               89 skew buffers        21-configuration-write-stage.rst
+top route 15 final     94ef0ca  top     final (flow report)   +2.5       0            -3.3 FF          0         0     85,203 design area     21-configuration-write-stage.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

@@ -8,7 +8,7 @@ top level (`xpc_top`) turns coupler loopback measurements into new taps and
 writes them into the bank that the current TDD direction is not using. A
 256-bit beam-weight bus crosses the block through two pipeline stages.
 
-![xpc_top after routing and its ECO, runs/20](runs/img/top-route-20.png)
+![xpc_top after routing and its ECO, runs/21](runs/img/top-route-21.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -29,11 +29,27 @@ runs/20). The hand-off SDCs are written by the timer (commit 2837d10), and
 the CI check of routing layers reads every stage's settings (commit
 bb16a64).
 
-A `make -j2 signoff` of commit 94ef0ca is in progress (runs/21). Its top
-synthesizes to 51,674 cells, and the bench, coverage and mutants pass on
-its RTL (`signoff run ... --only lock,design,bench,coverage,mutants`,
-mutants 100% of the sample). The figures below are from runs/20, the
-`make -j2 signoff` of commit 7e5ef8a:
+A `make signoff` of commit 94ef0ca (later stages on 1fdd52e, which adds
+only documents) is in progress (runs/21). So far:
+
+- The top synthesizes to 51,674 cells. The bench, coverage and mutants pass
+  on its RTL (mutants 100% of the sample), and CI passes on 1fdd52e.
+- The tile gives **SIGNOFF PASS** again (+1.6 ps at SS, +5.5 ps at FF).
+- The top routed with no violation, and its ECO route needed a second
+  attempt (DRT-1231 on one SRAM write-data pin). The final stage's own
+  report reads setup **+2.5 ps** at SS (TNS 0) and hold -3.3 ps at FF on
+  two endpoints: a scan path through one of the ECO's wire repeaters,
+  which the hold repair leaves alone, and `scan_in[6]` into `u_tile3`.
+  The top's clock spread is 72.6 ps at SS (runs/20: 98.6 ps).
+- The hand-off SDC of the routed top, read back alone in an empty folder,
+  gives the same worst setup slack (+2.48 ps) and the same constraints,
+  apart from the SRAM derate, which the hand-off session writes once for
+  each of its three corners.
+- The top's sign-off, flat timing and the project's checks on this build
+  are running.
+
+The figures below are from runs/20, the `make -j2 signoff` of commit
+7e5ef8a:
 
 - The tile `xpc_tile` gives **SIGNOFF PASS**, with setup +1.6 ps at SS and
   hold +5.5 ps at FF, the figures of runs/18, since its inputs did not
@@ -129,9 +145,6 @@ Open:
 
 - The make signoff of runs/21 has to finish: the top's layout, sign-off,
   flat timing and the project's checks on the RTL of 94ef0ca.
-- The hand-off's `make handoff` with the new SDC stages has not run end to
-  end, and the top's hand-off SDC has not been read back on a routed
-  netlist.
 - Detailed routing takes no layer limit of its own, so it is held to the
   specification's layers only by the global route's guides and by
   sign-off's routing check. The CI check reads every setting that the flow
