@@ -468,7 +468,10 @@ feeder strip, the tile row, the spine and the SRAM band.
 - The taps are balanced at SS by chains of delay buffers, three rounds on
   placement estimates and one more on the global route, so that the mean
   register arrival under every tap, the tile's pin arrival plus its own
-  insertion delay, and each SRAM's pin arrival plus 110 ps all meet. Neither
+  insertion delay, and each SRAM's pin arrival plus 110 ps all meet. The
+  round on the global route raises the early taps to the median tap only,
+  because the next stage routes the trunk again and two routes of one
+  placement have put either half of the trunk late by up to 200 ps. Neither
   estimate follows the routed wires closely enough (the south taps came out
   35 to 60 ps later than estimated, and some SRAM taps up to 70 ps earlier),
   so an ECO stage on the routed database balances the taps once more on the
@@ -482,7 +485,7 @@ feeder strip, the tile row, the spine and the SRAM band.
   leaves short of setup. Such a register gets one tap delay buffer (about
   25 ps at SS and 15 ps at FF) ahead of its clock pin per round, up to three,
   while the paths that it launches keep 10 ps of setup, its D pin keeps
-  4 ps of hold at FF, every register on a path into or out of it stays
+  8 ps of hold at FF, every register on a path into or out of it stays
   within 80 ps of it, and a port register stays within 30 ps of the mean
   arrival. These bounds keep the 100 ps skew target and sign-off's 45.2 ps
   window for port registers with room for the ECO route's changes. In

@@ -134,3 +134,85 @@ SS views, gave a worst setup slack of +2.48 ps in ``func`` (the final stage:
 +2.5 ps) and wrote the same constraints back, apart from the SRAM derate,
 which the hand-off file holds three times (once for each corner library of
 its session) and the read-back once.
+
+Sign-off
+--------
+
+The tile's sign-off gave runs/20's figures again (its inputs did not
+change)::
+
+    SIGNOFF PASS xpc_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults, record
+
+The top's sign-off, with 8 cores, reported::
+
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  equiv        6 of 6 items passed, 137 s
+    PASS  bench        12 of 12 items passed, 370 s
+    FAIL  slack        34 of 37 items passed, 391 s
+          fail pending/setup/func/SS: nothing fails under the pending row
+          xpc_top:slack:setup/func/SS: remove the row
+          fail hold/func/FF: -0.004687 ns (at least 0), scan_in[6] to
+          u_tile3/scan_in[0]; 3 of 24740 endpoints miss, by 0.008765 ns
+          in all
+          fail hold/shift/FF: (the same)
+    PASS  gatesim      18 of 18 items passed, 745 s
+    PASS  lvs          7 of 7 items passed, 797 s
+    PASS  ir           2 of 2 items passed, 1387 s
+    PASS  routing      6 of 6 items passed, 2214 s
+    PASS  mutants      2 of 2 items passed, 2338 s
+
+Setup at SS passes with +2.5 ps (``u_engine.u_invert.cycle_q[4]`` into
+``inv_combined_q[10]``), and the pending row for it, written from runs/20,
+now fails because nothing fails under it. The three hold endpoints at FF
+are, from sign-off's own tables:
+
+=====================================  ==================================  =========
+endpoint                               startpoint                          slack
+=====================================  ==================================  =========
+``u_tile3/scan_in[0]``                 ``scan_in[6]``                      -4.7 ps
+``u_cul2.wdata_q[91]`` scan input      ``u_cdl3.wdata_q[92]``              -3.3 ps
+``u_tile1/scan_in[1]``                 ``scan_in[3]``                      -0.8 ps
+=====================================  ==================================  =========
+
+Placement, crossings, structure, design, grid, parasitics, electrical,
+corners, coverage, power, exceptions, constrained, clocks, sdc, macros and
+rtl passed as well. DRC had not finished when this was written.
+signoff/pending now holds the two hold rows and the
+flat-timing row with these figures, and no setup row.
+
+The project's checks on the final netlists::
+
+    FAIL flat-timing: timing flat func SS: setup WNS 2.5 ps, hold WNS
+    19.1 ps; timing flat func FF: hold WNS -4.0 ps, TNS -7.4 ps on 3
+    endpoints; timing flat shift SS: setup WNS 3128.4 ps, hold WNS 19.1
+    ps; timing flat shift FF: hold WNS -4.0 ps, TNS -7.4 ps on 3 endpoints
+    PASS hier-skew: skew flat func SS: skew 64.7 ps on timed paths,
+    insertion 512.3 to 672.2 ps; ... FF: skew 47.5 ps
+    PASS vt-share: xpc_tile SLVT share: 15.75% ...; xpc_top SLVT share:
+    5.03% of 68127 logic cells
+    PASS tile-util: tile utilization: start 57.97% ..., final 72.07%
+
+Scan shift through all 20 chains and the four-state reset simulation
+passed. Flat timing's hold misses are the same three paths (into the tiles'
+first scan registers).
+
+=====================  ==============  ==============
+figure                 runs/20         this run
+=====================  ==============  ==============
+top setup at SS        -33.7 ps, 52    +2.5 ps
+(sign-off)             endpoints
+top hold at FF         -1.1 ps, 2      -4.7 ps, 3
+(sign-off)             endpoints       endpoints
+routed, before ECO     -75.4 ps, TNS   -53.1 ps, TNS
+                       -32.3 ns        -2.75 ns
+taps on the global     678 to 847 ps   688 to 716 ps
+route stage's route
+ECO route attempts     1               2
+=====================  ==============  ==============
+
+Not done here: a hold ECO on the routed database for the three endpoints.
+Each can take a buffer. The tile scan inputs have no logic and only the
+scan budget to meet, and the scan path's setup counts only in shift mode,
+at 10 ns. The ECO's rule that keeps hold buffers away from its new
+repeaters can leave out scan inputs for that reason.

@@ -29,46 +29,36 @@ runs/20). The hand-off SDCs are written by the timer (commit 2837d10), and
 the CI check of routing layers reads every stage's settings (commit
 bb16a64).
 
-A `make signoff` of commit 94ef0ca (later stages on 1fdd52e, which adds
-only documents) is in progress (runs/21). So far:
+A `make signoff` of commit 94ef0ca (its later stages on 1fdd52e, which
+adds only documents) gives these results (runs/21):
 
-- The top synthesizes to 51,674 cells. The bench, coverage and mutants pass
-  on its RTL (mutants 100% of the sample), and CI passes on 1fdd52e.
-- The tile gives **SIGNOFF PASS** again (+1.6 ps at SS, +5.5 ps at FF).
-- The top routed with no violation, and its ECO route needed a second
-  attempt (DRT-1231 on one SRAM write-data pin). The final stage's own
-  report reads setup **+2.5 ps** at SS (TNS 0) and hold -3.3 ps at FF on
-  two endpoints: a scan path through one of the ECO's wire repeaters,
-  which the hold repair leaves alone, and `scan_in[6]` into `u_tile3`.
-  The top's clock spread is 72.6 ps at SS (runs/20: 98.6 ps).
+- The tile `xpc_tile` gives **SIGNOFF PASS**, with setup +1.6 ps at SS and
+  hold +5.5 ps at FF; its inputs have not changed since runs/18.
+- The top `xpc_top` synthesizes to 51,674 cells, under sign-off's size bar
+  of 52,500. It routed with no violation; the ECO route needed a second
+  attempt (DRT-1231 on one SRAM write-data pin).
+- The top's sign-off passes **setup at SS (+2.5 ps)** for the first time on
+  the current RTL, and misses **hold at FF by 4.7 ps on 3 endpoints** in
+  both modes: `scan_in[6]` into `u_tile3`, `scan_in[3]` into `u_tile1`
+  (-0.8 ps), and a scan path through a repeater of the ECO's wire split
+  (-3.3 ps), which the ECO's hold repair leaves without a buffer. Size,
+  equivalence, bench, coverage, gate-level simulation, LVS, power, IR drop,
+  clocks, SDC, macros, routing, mutants and rtl are among the groups that
+  pass. DRC had not finished when this was written.
+- Flat timing passes setup (+2.5 ps at SS) and misses hold by 4.0 ps at FF
+  on the same 3 endpoints. Scan shift through all 20 chains and the
+  four-state reset simulation pass on the final netlists, and so do skew
+  across the hierarchy (64.7 ps at SS), the SLVT share (tile 15.75%, top
+  5.03%) and the tile's utilization.
 - The hand-off SDC of the routed top, read back alone in an empty folder,
   gives the same worst setup slack (+2.48 ps) and the same constraints,
   apart from the SRAM derate, which the hand-off session writes once for
   each of its three corners.
-- The top's sign-off, flat timing and the project's checks on this build
-  are running.
-
-The figures below are from runs/20, the `make -j2 signoff` of commit
-7e5ef8a:
-
-- The tile `xpc_tile` gives **SIGNOFF PASS**, with setup +1.6 ps at SS and
-  hold +5.5 ps at FF, the figures of runs/18, since its inputs did not
-  change.
-- The top `xpc_top` synthesized to 51,784 cells, under sign-off's size bar
-  of 52,500. It routed with no violation, and the ECO route ran in one
-  attempt. Its sign-off ends in SIGNOFF FAIL on slack alone (28 groups
-  pass, DRC, LVS, IR drop, equivalence and gate-level simulation among
-  them; power 190.7 mW): setup -33.7 ps at SS on 52 endpoints,
-  `lb_data[123]` into the pilot table; hold -1.1 ps at FF on 2 endpoints,
-  `scan_in[8]` into `u_tile4`, in both modes. Scan shift through all 20
-  chains and the four-state reset simulation pass on its netlists. Flat
-  timing misses setup by 33.4 ps at SS on 53 endpoints (the same `lb_data`
-  paths) and passes hold (+0.3 ps at FF, both modes). Skew across the
-  hierarchy (64.0 ps at SS), the SLVT share (tile 15.75%, top 6.53%) and
-  the tile's utilization pass.
-- The top is **not signed off** on the current RTL, and the design as a
-  whole is **not signed off**. signoff/pending holds the three slack
-  misses and the flat-timing miss of runs/20.
+- The top is **not signed off**, and the design as a whole is **not signed
+  off**. signoff/pending holds the two hold misses and the flat-timing
+  miss of runs/21. The next step is a hold ECO on the routed database as
+  a scripted stage, which can buffer these three pins (the two tile scan
+  inputs have no logic, and a scan input's setup counts only at 10 ns).
 
 Earlier builds, on the frozen RTL of 47cc001: the top gave SIGNOFF PASS on
 the build of runs/17 (setup +9.1 ps, hold +2.3 ps); on the build of runs/18
@@ -79,7 +69,7 @@ and flat timing missed setup by 12.5 ps and hold by 1.7 ps.
 freeze are the tile's 61.344 x 117.72 um (58% of the scan netlist's cell
 area) and the die's 524.88 x 262.44 um, derived in doc/plan.rst (Sizes).
 An RTL change needs a reason from a report, a review or a failing test,
-written in its commit, as those of 993ee6b to 7e5ef8a give.
+written in its commit, as those of 993ee6b to 7e5ef8a and 94ef0ca give.
 
 Closed:
 
@@ -179,20 +169,20 @@ Open:
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 and 7e5ef8a builds; +19.5 ps before the scan pin move); top, estimated, -33.7 ps on 52 endpoints (sign-off, 7e5ef8a build, runs/20); top, on the RTL before the write-back and estimated because it rests on the SRAMs' typical-only view and the tile's Liberty view, +9.1 ps (sign-off in make signoff, 022d2fb flow), -11.7 ps on 5 endpoints on the 37430e0 build; flat across the hierarchy -12.5 ps on 7 endpoints (37430e0 build) | runs/18, runs/17 |
-| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 and 7e5ef8a builds); top, estimated, -1.1 ps at FF on 2 scan endpoints (sign-off, 7e5ef8a build, runs/20); top, on the RTL before the write-back, estimated as for setup, +2.3 ps at FF, passes in both modes at every corner (sign-off in make signoff, 022d2fb flow), +1.7 ps on the 37430e0 build; flat -1.7 ps at FF on 2 port inputs (37430e0 build), +1.4 ps with the flat check of c9391cc | runs/18, runs/17, runs/19 |
+| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 to 94ef0ca builds); top, estimated because it rests on the SRAMs' typical-only view and the tile's Liberty view, +2.5 ps (sign-off, 94ef0ca build); flat across the hierarchy +2.5 ps (94ef0ca build) | runs/21 |
+| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 to 94ef0ca builds); top, estimated as for setup, -4.7 ps at FF on 3 scan endpoints in both modes (sign-off, 94ef0ca build); flat -4.0 ps at FF on the same endpoints | runs/21 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
-| clock skew | 100 ps across the hierarchy | 64.0 ps at SS on timed paths across both levels, routed and extracted (insertion 636.0 to 793.8 ps, 7e5ef8a build; 67.7 ps on runs/18's, 48.3 ps on runs/17's); sign-off's port skew passes | scripts/clock_skew.tcl, runs/20 |
+| clock skew | 100 ps across the hierarchy | 64.7 ps at SS on timed paths across both levels, routed and extracted (insertion 512.3 to 672.2 ps, 94ef0ca build); sign-off's port skew passes | scripts/clock_skew.tcl, runs/21 |
 | floorplan | 2:1, samples south, loopback north, bus west to east | 524.88 x 262.44 um, pin sides checked | scripts/check_floorplan.tcl |
 | tile utilization | 58% at start | 58.0% (61.344 x 117.72 um) | scripts/check_floorplan.tcl, scripts/tile_utilization.tcl |
 | plain channels | at most 12 um | 2.59 um between tiles, 11.23 um in the middle | flow/top_floorplan.tcl report |
 | layers | tile M1 to M6, top to M7, M8 and M9 power | flow settings checked | scripts/check_layers.tcl, scripts/check_floorplan.tcl (pins) |
-| SLVT share | at most 25% of cells per level | tile 15.75%, top 6.53% of logic cells after routing (7e5ef8a build) | scripts/vt_share.tcl, runs/20 |
+| SLVT share | at most 25% of cells per level | tile 15.75%, top 5.03% of logic cells after routing (94ef0ca build) | scripts/vt_share.tcl, runs/21 |
 | IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.35% on VDD, 0.33% on VSS (sign-off) | runs/04, runs/17 |
-| port budgets | external delay in `func` of 360 ps on `smp_*`, 490 ps on `lb_*`, 405 ps on `bw_*` and 450 ps on the other ports | checked by sign-off; met on runs/17's build, missed by 11.7 ps on `lb_data` on the 37430e0 build | signoff/xpc_top.limits.toml, runs/17, runs/18 |
-| cells | estimates of 26,000 a tile and 17,500 of top logic, about 226,000 placed in all (each level's limit is twice its estimate) | 8 x 28,315 + 51,784 = 278,304 after synthesis (commit 7e5ef8a), 23% over the estimate before any buffer is placed; the top is under sign-off's size bar of 52,500 | runs/20 (tile: runs/signoff.csv; top: its synthesis report) |
+| port budgets | external delay in `func` of 360 ps on `smp_*`, 490 ps on `lb_*`, 405 ps on `bw_*` and 450 ps on the other ports | checked by sign-off; setup met on the 94ef0ca build (missed by 33.7 ps on `lb_data` on the 7e5ef8a build); hold missed by 4.7 ps on two `scan_in` ports | signoff/xpc_top.limits.toml, runs/21 |
+| cells | estimates of 26,000 a tile and 17,500 of top logic, about 226,000 placed in all (each level's limit is twice its estimate) | 8 x 28,315 + 51,674 = 278,194 after synthesis (commit 94ef0ca), 23% over the estimate before any buffer is placed; the top is under sign-off's size bar of 52,500 | runs/21 (tile: runs/signoff.csv; top: its synthesis report) |
 
 ## Building and testing
 
