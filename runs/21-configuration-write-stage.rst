@@ -177,8 +177,14 @@ endpoint                               startpoint                          slack
 
 Placement, crossings, structure, design, grid, parasitics, electrical,
 corners, coverage, power, exceptions, constrained, clocks, sdc, macros and
-rtl passed as well. DRC had not finished when this was written.
-signoff/pending now holds the two hold rows and the
+rtl passed as well, and DRC last (3,381 s)::
+
+    SIGNOFF FAIL xpc_top (not signed off): 28 passed; failed: slack; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+Power at the workload was 190.3 mW (runs/20: 190.7 mW). It read
+signoff/pending as it stood at its start, with runs/20's rows, hence the
+stale setup row's failure. signoff/pending now holds the two hold rows and the
 flat-timing row with these figures, and no setup row.
 
 The project's checks on the final netlists::

@@ -43,8 +43,8 @@ adds only documents) gives these results (runs/21):
   (-0.8 ps), and a scan path through a repeater of the ECO's wire split
   (-3.3 ps), which the ECO's hold repair leaves without a buffer. Size,
   equivalence, bench, coverage, gate-level simulation, LVS, power, IR drop,
-  clocks, SDC, macros, routing, mutants and rtl are among the groups that
-  pass. DRC had not finished when this was written.
+  clocks, SDC, macros, routing, mutants, DRC and rtl are among the 28
+  groups that pass (SIGNOFF FAIL on slack alone; power 190.3 mW).
 - Flat timing passes setup (+2.5 ps at SS) and misses hold by 4.0 ps at FF
   on the same 3 endpoints. Scan shift through all 20 chains and the
   four-state reset simulation pass on the final netlists, and so do skew
