@@ -71,4 +71,5 @@ top route 15           94ef0ca  top     global route          -123.4     -6,476 
 top route 15           94ef0ca  top     detailed route        -53.1      -2,754       -38.3 FF         0         0     extracted, before ECO  21-configuration-write-stage.rst
 top route 15 ECO       94ef0ca  top     ECO stage             +3.9       0            456 buffers      0               89 skew buffers        21-configuration-write-stage.rst
 top route 15 final     94ef0ca  top     final (flow report)   +2.5       0            -3.3 FF          0         0     85,203 design area     21-configuration-write-stage.rst
+top route 15 sign-off  94ef0ca  top     sign-off (FAIL)       +2.5       0            -4.7 FF          0         0     28 groups pass         21-configuration-write-stage.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================
