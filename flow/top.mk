@@ -175,13 +175,14 @@ TOP_SRAM_CLOCK_LEAD ?= 110
 TOP_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.15 M5 0.1 M6 0.15 M7 0.1
 TOP_TILE_GDS := $(TILE)/6_final.gds
 
-.PHONY: top-stitch top-cts top-balance top-grt top-route top-eco top-finish top-gds top-abstract
+.PHONY: top-stitch top-cts top-balance top-grt top-route top-eco top-hold top-finish top-gds top-abstract
 top-stitch: $(TOP_STAMPS)/3_3_stitch.stamp
 top-cts: $(TOP_STAMPS)/4_1_cts.stamp
 top-balance: $(TOP_STAMPS)/4_2_balance.stamp
 top-grt: $(TOP_STAMPS)/5_1_grt.stamp
 top-route: $(TOP_STAMPS)/5_2_route.stamp
 top-eco: $(TOP_STAMPS)/5_4_eco_route.stamp
+top-hold: $(TOP_STAMPS)/5_6_hold_route.stamp
 top-finish: $(TOP_STAMPS)/6_final.stamp
 top-gds: $(TOP_STAMPS)/6_gds.stamp $(TOP_STAMPS)/6_image.stamp
 top-abstract: $(TOP_STAMPS)/abstract_lef.stamp $(TOP_STAMPS)/abstract_SS.stamp \
@@ -272,12 +273,36 @@ $(TOP_STAMPS)/5_4_eco_route.stamp: $(TOP_STAMPS)/5_3_eco.stamp FORCE
 	  flow/top_eco_route.sh $(TOP)/logs/5_4_eco_route_attempt.log \
 	  env $(TOP_ENV) IN_DB=$(TOP)/5_3_eco.odb OUT_DB=$(TOP)/5_4_eco_route.odb $(OPENROAD) flow/top_eco_route.tcl)
 
+# HOLD BUFFERS ON THE ECO ROUTE
+# Hold buffers for the endpoints that the ECO route moved under the margin
+# (flow/top_hold_eco.tcl), and the detailed route of their nets. The stage
+# changes no clock wire, so its margin covers the gap between the flow's
+# timing and sign-off's, 1.5 ps on runs/21's worst hold path.
+TOP_LATE_HOLD_MARGIN ?= 5
+$(TOP_STAMPS)/5_5_extract.stamp: $(TOP_STAMPS)/5_4_eco_route.stamp FORCE
+	$(call run_stage,5_5_extract,$(TOP),$(TOP)/5_4_eco_route.odb $(TOP_VIEWS) flow/extract.tcl $(FLOW_COMMON) $(TOP_SDC),\
+	  $(TOP)/5_5_extract.spef,\
+	  env $(TOP_BUILT) IN_DB=$(TOP)/5_4_eco_route.odb OUT_SPEF=$(TOP)/5_5_extract.spef $(OPENROAD) flow/extract.tcl)
+
+$(TOP_STAMPS)/5_5_hold.stamp: $(TOP_STAMPS)/5_5_extract.stamp FORCE
+	$(call run_stage,5_5_hold,$(TOP),$(TOP)/5_4_eco_route.odb $(TOP)/5_5_extract.spef $(TOP_VIEWS) flow/top_hold_eco.tcl $(FLOW_COMMON) $(TOP_SDC),\
+	  $(TOP)/5_5_hold.odb,\
+	  env $(TOP_BUILT) SPEF_FILE=$(TOP)/5_5_extract.spef HOLD_MARGIN=$(TOP_LATE_HOLD_MARGIN) \
+	  SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) HOLD_CELL=$(TOP_HOLD_CELL) \
+	  IN_DB=$(TOP)/5_4_eco_route.odb OUT_DB=$(TOP)/5_5_hold.odb $(OPENROAD) flow/top_hold_eco.tcl)
+
+$(TOP_STAMPS)/5_6_hold_route.stamp: $(TOP_STAMPS)/5_5_hold.stamp FORCE
+	$(call run_stage,5_6_hold_route,$(TOP),$(TOP)/5_5_hold.odb flow/top_hold_route.tcl flow/top_eco_route.sh $(FLOW_COMMON),\
+	  $(TOP)/5_6_hold_route.odb,\
+	  flow/top_eco_route.sh $(TOP)/logs/5_6_hold_route_attempt.log \
+	  env $(TOP_ENV) IN_DB=$(TOP)/5_5_hold.odb OUT_DB=$(TOP)/5_6_hold_route.odb $(OPENROAD) flow/top_hold_route.tcl)
+
 # FINAL DATABASE, NETLIST AND EXTRACTION
 TOP_FINAL := $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef
-$(TOP_STAMPS)/6_final.stamp: $(TOP_STAMPS)/5_4_eco_route.stamp FORCE
-	$(call run_stage,6_final,$(TOP),$(TOP)/5_4_eco_route.odb $(TOP_VIEWS) flow/finish.tcl $(FLOW_COMMON) $(TOP_SDC),\
+$(TOP_STAMPS)/6_final.stamp: $(TOP_STAMPS)/5_6_hold_route.stamp FORCE
+	$(call run_stage,6_final,$(TOP),$(TOP)/5_6_hold_route.odb $(TOP_VIEWS) flow/finish.tcl $(FLOW_COMMON) $(TOP_SDC),\
 	  $(TOP_FINAL),\
-	  env $(TOP_BUILT) IN_DB=$(TOP)/5_4_eco_route.odb OUT_DB=$(TOP)/6_final.odb OUT_DEF=$(TOP)/6_final.def \
+	  env $(TOP_BUILT) IN_DB=$(TOP)/5_6_hold_route.odb OUT_DB=$(TOP)/6_final.odb OUT_DEF=$(TOP)/6_final.def \
 	  OUT_NETLIST=$(TOP)/6_final.v OUT_SPEF=$(TOP)/6_final.spef $(OPENROAD) flow/finish.tcl)
 
 # GDS AND PICTURE
