@@ -491,6 +491,14 @@ feeder strip, the tile row, the spine and the SRAM band.
   window for port registers with room for the ECO route's changes. In
   runs/16 the engine's inverter took 36 of the 37 buffers, since its paths
   start and end under north taps of different columns.
+- The ECO route moves the clock wires that the ECO changed, and with them
+  the port reference and the tiles' clock pins, by a few ps at FF. The
+  tiles' scan inputs have no logic behind their port, so they are the first
+  hold paths to move under zero. After the ECO route, every endpoint under
+  5 ps of hold at any corner gets one more buffer, on the latest pin of its
+  path that keeps 50 ps of setup, and only those nets are routed again.
+  That stage changes no clock wire, and 5 ps covers the 1.5 ps by which
+  sign-off read runs/21's worst hold path below the flow's own timing.
 - The tile's Liberty views carry the 5% OCV in their setup and hold checks.
   The view writer sets the SDC's derates aside, so each check is measured
   again with them in force, late data against early clock for setup and the

@@ -72,4 +72,6 @@ top route 15           94ef0ca  top     detailed route        -53.1      -2,754 
 top route 15 ECO       94ef0ca  top     ECO stage             +3.9       0            456 buffers      0               89 skew buffers        21-configuration-write-stage.rst
 top route 15 final     94ef0ca  top     final (flow report)   +2.5       0            -3.3 FF          0         0     85,203 design area     21-configuration-write-stage.rst
 top route 15 sign-off  94ef0ca  top     sign-off (FAIL)       +2.5       0            -4.7 FF          0         0     28 groups pass         21-configuration-write-stage.rst
+top route 15 hold      4705b82  top     final (flow report)   +2.5       0            +5.6 FF          0         0     8 hold buffers         22-hold-buffers-after-eco-route.rst
+top route 15 slack     4705b82  top     slack group only      +2.5       0            +5.3 FF                          not a sign-off         22-hold-buffers-after-eco-route.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

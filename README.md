@@ -54,11 +54,18 @@ adds only documents) gives these results (runs/21):
   gives the same worst setup slack (+2.48 ps) and the same constraints,
   apart from the SRAM derate, which the hand-off session writes once for
   each of its three corners.
-- The top is **not signed off**, and the design as a whole is **not signed
-  off**. signoff/pending holds the two hold misses and the flat-timing
-  miss of runs/21. The next step is a hold ECO on the routed database as
-  a scripted stage, which can buffer these three pins (the two tile scan
-  inputs have no logic, and a scan input's setup counts only at 10 ns).
+- Commit 4705b82 adds hold buffers after the ECO route as stages of their
+  own (runs/22). On runs/21's build they buffer eight scan inputs, and the
+  final stage reads setup +2.5 ps and hold +5.6 ps at FF. Sign-off's slack
+  group on that layout (`signoff run ... --only slack`) passes every
+  timing item, setup +2.5 ps at SS and hold +5.3 ps at FF in both modes,
+  so signoff/pending no longer lists the hold misses. Flat timing passes
+  on it too (setup +2.5 ps at SS, hold +4.4 ps at FF, both modes).
+- The full sign-off of the layout with those buffers has not run: its GDS,
+  views and hand-off, DRC, LVS and the other groups last passed on
+  runs/21's layout. The top is therefore **not signed off**, and the design
+  as a whole is **not signed off**. The next step is `make signoff` on
+  this build, which starts from the final stage.
 
 Earlier builds, on the frozen RTL of 47cc001: the top gave SIGNOFF PASS on
 the build of runs/17 (setup +9.1 ps, hold +2.3 ps); on the build of runs/18
@@ -170,7 +177,7 @@ Open:
 | target | specification | measured | source |
 |---|---|---|---|
 | clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 to 94ef0ca builds); top, estimated because it rests on the SRAMs' typical-only view and the tile's Liberty view, +2.5 ps (sign-off, 94ef0ca build); flat across the hierarchy +2.5 ps (94ef0ca build) | runs/21 |
-| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 to 94ef0ca builds); top, estimated as for setup, -4.7 ps at FF on 3 scan endpoints in both modes (sign-off, 94ef0ca build); flat -4.0 ps at FF on the same endpoints | runs/21 |
+| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 to 94ef0ca builds); top, estimated as for setup, +5.3 ps at FF in both modes after the late hold buffers (sign-off's slack group only, 4705b82 flow on runs/21's build; the full sign-off of runs/21, before them, read -4.7 ps on 3 scan endpoints); flat +4.4 ps at FF | runs/22, runs/21 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
