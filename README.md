@@ -140,8 +140,8 @@ Closed:
 
 Open:
 
-- The make signoff of runs/21 has to finish: the top's layout, sign-off,
-  flat timing and the project's checks on the RTL of 94ef0ca.
+- The full sign-off of the layout with the late hold buffers (runs/22):
+  `make signoff` on runs/21's build runs it from the final stage.
 - Detailed routing takes no layer limit of its own, so it is held to the
   specification's layers only by the global route's guides and by
   sign-off's routing check. The CI check reads every setting that the flow
