@@ -74,4 +74,5 @@ top route 15 final     94ef0ca  top     final (flow report)   +2.5       0      
 top route 15 sign-off  94ef0ca  top     sign-off (FAIL)       +2.5       0            -4.7 FF          0         0     28 groups pass         21-configuration-write-stage.rst
 top route 15 hold      4705b82  top     final (flow report)   +2.5       0            +5.6 FF          0         0     8 hold buffers         22-hold-buffers-after-eco-route.rst
 top route 15 slack     4705b82  top     slack group only      +2.5       0            +5.3 FF                          not a sign-off         22-hold-buffers-after-eco-route.rst
+top route 15 sign-off  3a8e477  top     sign-off (PASS)       +2.5       0            +5.3 FF          0         0     29 groups pass         23-full-signoff.rst
 =====================  =======  ======  ====================  =========  ===========  ===============  ========  ====  =====================  ===========================

@@ -15,15 +15,15 @@ xpc_tile,timed_endpoints,15034
 xpc_tile,wire_length_um,133768
 xpc_top,bench_element_msps,122.91
 xpc_top,bench_latency_cycles,19
-xpc_top,cell_area_um2,10213.2
+xpc_top,cell_area_um2,10213.8
 xpc_top,core_area_um2,134367
 xpc_top,die_area_um2,137750
 xpc_top,excepted_endpoints,0
 xpc_top,exceptions,2
-xpc_top,hold_slack_ns,-0.004687
+xpc_top,hold_slack_ns,0.005309
 xpc_top,period_ns,0.904
-xpc_top,power_mw,190.266
-xpc_top,setup_slack_ns,0.002478
+xpc_top,power_mw,190.265
+xpc_top,setup_slack_ns,0.002537
 xpc_top,synth_cells,51654
 xpc_top,timed_endpoints,50302
-xpc_top,wire_length_um,965838
+xpc_top,wire_length_um,965893

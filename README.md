@@ -8,7 +8,7 @@ top level (`xpc_top`) turns coupler loopback measurements into new taps and
 writes them into the bank that the current TDD direction is not using. A
 256-bit beam-weight bus crosses the block through two pipeline stages.
 
-![xpc_top after routing and its ECO, runs/21](runs/img/top-route-21.png)
+![xpc_top as signed off, runs/23](runs/img/top-route-23.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -29,43 +29,40 @@ runs/20). The hand-off SDCs are written by the timer (commit 2837d10), and
 the CI check of routing layers reads every stage's settings (commit
 bb16a64).
 
-A `make signoff` of commit 94ef0ca (its later stages on 1fdd52e, which
-adds only documents) gives these results (runs/21):
+**Both levels are signed off on one layout.** `make -j3 signoff` of commit
+3a8e477 (whose RTL, constraints and flow are those of 4705b82), run on the
+build folder of runs/21 and runs/22, gives these results (runs/23):
 
-- The tile `xpc_tile` gives **SIGNOFF PASS**, with setup +1.6 ps at SS and
-  hold +5.5 ps at FF; its inputs have not changed since runs/18.
-- The top `xpc_top` synthesizes to 51,674 cells, under sign-off's size bar
-  of 52,500. It routed with no violation; the ECO route needed a second
-  attempt (DRT-1231 on one SRAM write-data pin).
-- The top's sign-off passes **setup at SS (+2.5 ps)** for the first time on
-  the current RTL, and misses **hold at FF by 4.7 ps on 3 endpoints** in
-  both modes: `scan_in[6]` into `u_tile3`, `scan_in[3]` into `u_tile1`
-  (-0.8 ps), and a scan path through a repeater of the ECO's wire split
-  (-3.3 ps), which the ECO's hold repair leaves without a buffer. Size,
-  equivalence, bench, coverage, gate-level simulation, LVS, power, IR drop,
-  clocks, SDC, macros, routing, mutants, DRC and rtl are among the 28
-  groups that pass (SIGNOFF FAIL on slack alone; power 190.3 mW).
-- Flat timing passes setup (+2.5 ps at SS) and misses hold by 4.0 ps at FF
-  on the same 3 endpoints. Scan shift through all 20 chains and the
-  four-state reset simulation pass on the final netlists, and so do skew
-  across the hierarchy (64.7 ps at SS), the SLVT share (tile 15.75%, top
-  5.03%) and the tile's utilization.
-- The hand-off SDC of the routed top, read back alone in an empty folder,
-  gives the same worst setup slack (+2.48 ps) and the same constraints,
-  apart from the SRAM derate, which the hand-off session writes once for
-  each of its three corners.
-- Commit 4705b82 adds hold buffers after the ECO route as stages of their
-  own (runs/22). On runs/21's build they buffer eight scan inputs, and the
-  final stage reads setup +2.5 ps and hold +5.6 ps at FF. Sign-off's slack
-  group on that layout (`signoff run ... --only slack`) passes every
-  timing item, setup +2.5 ps at SS and hold +5.3 ps at FF in both modes,
-  so signoff/pending no longer lists the hold misses. Flat timing passes
-  on it too (setup +2.5 ps at SS, hold +4.4 ps at FF, both modes).
-- The full sign-off of the layout with those buffers has not run: its GDS,
-  views and hand-off, DRC, LVS and the other groups last passed on
-  runs/21's layout. The top is therefore **not signed off**, and the design
-  as a whole is **not signed off**. The next step is `make signoff` on
-  this build, which starts from the final stage.
+- The tile `xpc_tile` gives **SIGNOFF PASS** (27 groups pass), with setup
+  +1.6 ps at SS and hold +5.5 ps at FF; its inputs have not changed since
+  runs/18.
+- The top `xpc_top` gives **SIGNOFF PASS** (29 groups pass, among them
+  slack, size, equivalence, rtl, bench, coverage, gate-level simulation,
+  mutants, LVS, DRC, routing, power and IR drop), with setup +2.5 ps at SS
+  and hold +5.3 ps at FF in both modes; sign-off counts 51,654 cells after
+  synthesis (its size bar is 52,500) and 190.3 mW.
+- The project's own checks pass on the final netlists and SPEF of both
+  levels: flat timing (setup +2.5 ps at SS, hold +4.4 ps at FF, both
+  modes), scan shift through all 20 chains, the four-state reset
+  simulation, skew across the hierarchy (64.7 ps at SS), the SLVT share
+  (tile 15.75%, top 5.03%) and the tile's utilization.
+- The top's hand-off folder, read alone in an empty folder by plain
+  OpenSTA, gives sign-off's worst setup slack (+2.54 ps in `func`) and
+  writes back the same constraints, apart from the SRAM derate, which the
+  hand-off session writes once for each of its three corners.
+
+The top's layout comes from `make signoff` of 94ef0ca (runs/21: routed with
+no violation, an ECO of 89 skew and 456 hold buffers, its route in a second
+attempt after DRT-1231 on one SRAM write-data pin) and the late hold stages
+of 4705b82 (runs/22: eight buffers on scan inputs that the ECO route had
+moved). runs/21's own sign-off, before those buffers, missed hold at FF by
+4.7 ps on 3 scan endpoints.
+
+The tile's stages were built with THREADS=8 and the top's with THREADS=14.
+The routers' results depend on the thread count, so a rebuild from an empty
+build folder repeats this layout only with those counts (`make tile-gds
+tile-abstract THREADS=8`, then `make signoff THREADS=14`); other counts
+give another layout, which has to be signed off again.
 
 Earlier builds, on the frozen RTL of 47cc001: the top gave SIGNOFF PASS on
 the build of runs/17 (setup +9.1 ps, hold +2.3 ps); on the build of runs/18
@@ -88,6 +85,8 @@ Closed:
   orders of the update apart, and a dead-element check keeps an element
   with every bin singular.
 - Full-size RTL of both levels, with TAPS = 4 set by trial synthesis.
+- Sign-off of both levels on one layout: SIGNOFF PASS for `xpc_tile` and
+  `xpc_top`, and every project check passing (runs/23, commit 3a8e477).
 - Integration notes for the chip (doc/integration.rst): the hand-off views,
   pin sides, power, clock and port budgets, reset and the scan chains.
 - The testbench: all nine runs pass on the RTL of 7e5ef8a, with coverage
@@ -140,8 +139,6 @@ Closed:
 
 Open:
 
-- The full sign-off of the layout with the late hold buffers (runs/22):
-  `make signoff` on runs/21's build runs it from the final stage.
 - Detailed routing takes no layer limit of its own, so it is held to the
   specification's layers only by the global route's guides and by
   sign-off's routing check. The CI check reads every setting that the flow
@@ -176,19 +173,19 @@ Open:
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, 37430e0 to 94ef0ca builds); top, estimated because it rests on the SRAMs' typical-only view and the tile's Liberty view, +2.5 ps (sign-off, 94ef0ca build); flat across the hierarchy +2.5 ps (94ef0ca build) | runs/21 |
-| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, 37430e0 to 94ef0ca builds); top, estimated as for setup, +5.3 ps at FF in both modes after the late hold buffers (sign-off's slack group only, 4705b82 flow on runs/21's build; the full sign-off of runs/21, before them, read -4.7 ps on 3 scan endpoints); flat +4.4 ps at FF | runs/22, runs/21 |
+| clock | 904 ps at SS, 5% OCV, 27 ps uncertainty | tile +1.6 ps (sign-off, unchanged since the 37430e0 build); top, estimated because it rests on the SRAMs' typical-only view and the tile's Liberty view, +2.5 ps (sign-off); flat across the hierarchy +2.5 ps | runs/23 |
+| hold | 8 ps uncertainty, SS and FF | tile +5.5 ps at FF (sign-off, unchanged since the 37430e0 build); top, estimated as for setup, +5.3 ps at FF in both modes (sign-off); flat +4.4 ps at FF | runs/23 |
 | throughput | 122.88 Msps per element | 122.91 Msps | bench `workload` run |
 | latency | at most 20 cycles, equal for all elements | 19 cycles, equal | bench `workload` run |
 | passing bus | exactly 2 cycles | checked every cycle in every bench run | bench |
-| clock skew | 100 ps across the hierarchy | 64.7 ps at SS on timed paths across both levels, routed and extracted (insertion 512.3 to 672.2 ps, 94ef0ca build); sign-off's port skew passes | scripts/clock_skew.tcl, runs/21 |
+| clock skew | 100 ps across the hierarchy | 64.7 ps at SS on timed paths across both levels, routed and extracted (insertion 512.3 to 672.2 ps); sign-off's port skew passes | scripts/clock_skew.tcl, runs/23 |
 | floorplan | 2:1, samples south, loopback north, bus west to east | 524.88 x 262.44 um, pin sides checked | scripts/check_floorplan.tcl |
 | tile utilization | 58% at start | 58.0% (61.344 x 117.72 um) | scripts/check_floorplan.tcl, scripts/tile_utilization.tcl |
 | plain channels | at most 12 um | 2.59 um between tiles, 11.23 um in the middle | flow/top_floorplan.tcl report |
 | layers | tile M1 to M6, top to M7, M8 and M9 power | flow settings checked | scripts/check_layers.tcl, scripts/check_floorplan.tcl (pins) |
-| SLVT share | at most 25% of cells per level | tile 15.75%, top 5.03% of logic cells after routing (94ef0ca build) | scripts/vt_share.tcl, runs/21 |
-| IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.34%; top 0.35% on VDD, 0.33% on VSS (sign-off) | runs/04, runs/17 |
-| port budgets | external delay in `func` of 360 ps on `smp_*`, 490 ps on `lb_*`, 405 ps on `bw_*` and 450 ps on the other ports | checked by sign-off; setup met on the 94ef0ca build (missed by 33.7 ps on `lb_data` on the 7e5ef8a build); hold missed by 4.7 ps on two `scan_in` ports | signoff/xpc_top.limits.toml, runs/21 |
+| SLVT share | at most 25% of cells per level | tile 15.75%, top 5.03% of logic cells after routing | scripts/vt_share.tcl, runs/23 |
+| IR drop | 3% static per rail (tile 1%, top 2%) | tile 0.32% on VDD, 0.26% on VSS; top 0.33% on each rail (sign-off, static, with ideal supplies at the pins) | runs/23 (build/signoff/*/report.json) |
+| port budgets | external delay in `func` of 360 ps on `smp_*`, 490 ps on `lb_*`, 405 ps on `bw_*` and 450 ps on the other ports | checked by sign-off; setup and hold met in both modes | signoff/xpc_top.limits.toml, runs/23 |
 | cells | estimates of 26,000 a tile and 17,500 of top logic, about 226,000 placed in all (each level's limit is twice its estimate) | 8 x 28,315 + 51,674 = 278,194 after synthesis (commit 94ef0ca), 23% over the estimate before any buffer is placed; the top is under sign-off's size bar of 52,500 | runs/21 (tile: runs/signoff.csv; top: its synthesis report) |
 
 ## Building and testing
