@@ -66,4 +66,21 @@ twice more (once for each corner library of the session that wrote it), as
 in runs/21. The read-back script is not in the repository; the check is
 one run, not a test.
 
+Rebuild from an empty build folder
+----------------------------------
+
+To see whether the committed files give this layout again, a second
+checkout of commit 92d55b6 with an empty build folder ran ``make -j2
+tile-gds tile-abstract THREADS=8``, then ``make top-synth`` and ``make
+top-balance THREADS=14``. Its stamps, which hash each stage's command and
+input files, equal those of the kept build from synthesis to the tap
+balance on both levels, so every database that feeds a later stage was the
+same file. The tile's final DEF, GDS and netlist are byte for byte the same,
+and its SPEF differs only in the date line; its global route database
+differs in its bytes, which changes the stamps of the later tile stages
+without changing their results. The top's databases from scan insertion to
+the tap balance (2_3_pdn, 3_1_gplace, 3_2_place, 3_3_stitch, 4_1_cts,
+4_2_balance) are byte for byte the same. The top's global route and the
+stages after it were not rebuilt, for lack of time in the session.
+
 The layout picture is runs/img/top-route-23.png.

@@ -59,10 +59,13 @@ moved). runs/21's own sign-off, before those buffers, missed hold at FF by
 4.7 ps on 3 scan endpoints.
 
 The tile's stages were built with THREADS=8 and the top's with THREADS=14.
-The routers' results depend on the thread count, so a rebuild from an empty
+The flow's results can change with the thread count, so a rebuild from an empty
 build folder repeats this layout only with those counts (`make tile-gds
 tile-abstract THREADS=8`, then `make signoff THREADS=14`); other counts
-give another layout, which has to be signed off again.
+give another layout, which has to be signed off again. A rebuild from an empty
+build folder at those counts gave the same tile GDS and the same top
+databases up to the tap balance; the top's global route and later stages
+were not rebuilt (runs/23).
 
 Earlier builds, on the frozen RTL of 47cc001: the top gave SIGNOFF PASS on
 the build of runs/17 (setup +9.1 ps, hold +2.3 ps); on the build of runs/18
